@@ -10,13 +10,13 @@ is sampled or driven by a register on the rising edge of ``clk``.
 Parameters
 ----------
 
-============== ======= ===============================================================
-Parameter      Default Meaning
-============== ======= ===============================================================
-``PARTITIONS`` 8       Partitions tracked by the replacement (4 to 8)
-``RSP_CREDITS`` 8      Depth of the response receiver, in flits
-``MISS_CREDITS`` 8     Depth of the memory-side receiver of the miss channel, in flits
-============== ======= ===============================================================
+================ ======= ===============================================================
+Parameter        Default Meaning
+================ ======= ===============================================================
+``PARTITIONS``   8       Partitions tracked by the replacement (4 to 8)
+``RSP_CREDITS``  8       Depth of the response receiver, in flits
+``MISS_CREDITS`` 8       Depth of the memory-side receiver of the miss channel, in flits
+================ ======= ===============================================================
 
 Ports
 -----

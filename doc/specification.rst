@@ -1,0 +1,471 @@
+Specification of the Nitra-LLC slice
+====================================
+
+``llc_slice`` is one 128 KB, 16-way slice of the shared last-level cache of a 64-core server processor. The chip
+holds 64 slices, 8 MB in all, one in each tile behind the private L2 caches. Replacement is partitioned. Utility
+monitors count each partition's hits by recency position, a greedy allocator turns the counts into way quotas at
+every epoch, and a partition's misses are inserted at its quota position in the recency order.
+
+The slice is implemented flat in ASAP7 at 850 MHz (period 1.176 ns). It holds 23 SRAM macros and about 50,000
+standard cells. Data flows from north to south. Flits arrive from the ring stop at the north edge, and responses and
+misses leave at the south edge, so every hit crosses the data array. The ports, header, opcodes, credits,
+registers, replacement rules, errors, reset and ordering are specified in "Interface of the Nitra-LLC slice" and are
+not repeated here.
+
+Address and line
+----------------
+
+Physical addresses have 40 bits and lines 64 bytes. Set bits [12:6] select one of 128 sets, and the stored tag is
+address bits [39:19] (21 bits), as given in "Interface of the Nitra-LLC slice", section "Address and line". Word k
+of a line is held in data macro k, so one access of all 16 data macros reads or writes a whole line. The data macro
+address is {set, way} (11 bits).
+
+A tag entry is 32 bits: the tag, a valid bit, a dirty bit, three bits written 0 and 6 SEC-DED check bits over the
+other 26. A tag row holds the 8 entries of one half of a set. Set bit 6 selects the tag pair, set bits [5:0] the
+row, and the two macros of a pair hold ways 0 to 7 and 8 to 15. A data word is 32 bits with 7 check bits.
+
+Memories
+--------
+
+========================== ===== ================== ============= ========== =====================================
+Use                        Count Macro              Outline (um)  Area (um2) Organisation
+========================== ===== ================== ============= ========== =====================================
+Data                       16    fakeram7_2048x39   20.33 x 166.6 3,353.9    Macro k holds word k of every line
+Tags, state and check bits 4     fakeram7_64x256    33.25 x 46.8  1,517.4    Two pairs, one per half of the sets
+Recency ranks              1     fakeregfile_128x64 8.36 x 33.6   275.2      One row per set, 16 ranks of 4 bits
+Shadow tags                2     fakeram7_64x256    33.25 x 46.8  1,517.4    One row per partition and sampled set
+========================== ===== ================== ============= ========== =====================================
+
+Areas are the kit's Liberty areas. The placed footprint (outline width times height) is slightly larger, 3,387.0,
+1,556.1 and 280.9 um2, and it is the footprint that the floorplan and its utilization use.
+
+Every macro has a single typical timing view. Its clock-to-output delay is 218 ps and its setup and hold times are
+50 ps on every input, at every corner. Figures that rest on these views are estimates. Every pin is on the left
+edge in M4. The register file has separate read and write clocks (``rclk`` and ``wclk``), which are driven by the
+same net, so the slice has 24 macro clock pins. A same-row read and write of the register file in one cycle is
+undefined, and the pipeline never issues one.
+
+The tag and shadow macros have no write mask. A tag or shadow write therefore rewrites the whole row from the row
+that the same operation read. The kit ships no usable simulation model for the 64x256 macro or the register file,
+so the project provides its own. Every macro sits behind a wrapper module (``sram_2048x39``, ``sram_64x256`` and
+``regfile_128x64``), as do the clock gate (``clock_gate``) and the reset synchronizer (``reset_sync``).
+
+A lookup enables one tag pair and the rank register file and reads all 16 data macros at {set, way}. The shadow
+macros are enabled only for accesses to sampled sets.
+
+Pipeline
+--------
+
+The lookup pipeline is in order and takes one operation a cycle. The stages are listed below, and the chapter
+"Pipeline" gives their registers, hazards, reservations and bypasses.
+
+===== ================================================================================================
+Stage Work
+===== ================================================================================================
+I     Inbound port registers at the north edge
+L0    Class arbitration (fills first), hazard and resource checks, tag, rank and shadow read addresses
+L1    Tag and rank read data, tag syndromes and the 16-way compare, MSHR match, rank bypass
+L2    Rank update and write, victim choice, data array address {set, way}, tag row write
+L3    Data read, 16 SEC-DED decoders, line register in the south band
+R     Response beat 0 in the output registers at the south edge, beat 1 a cycle later
+===== ================================================================================================
+
+Nothing stalls past L0. An operation that cannot proceed at L1 is cancelled with every younger one and issued
+again from its queue. Reads that miss take one of 16 MSHRs, each of which holds up to four read targets.
+
+Replacement
+-----------
+
+The rules are given in "Interface of the Nitra-LLC slice", section "Replacement". Ranks in a set are a permutation
+of 0 to 15, rank 0 is evicted first, a hit promotes a way by one rank, and a miss of a partition with quota q
+inserts its line at rank q-1. Only the ranks between the victim and the insertion point move, so every row written
+stays a permutation.
+
+Insertion at q-1 partitions the cache without way masks. A line moves down only when a line is inserted at or above
+its rank, and it moves up only when it hits. A line of partition p that is never hit therefore stays in the lowest
+q ranks and leaves the cache after at most q insertions at or above its rank. A streaming partition with quota 1 inserts at
+rank 0 and replaces its own previous line, so it cannot hold more than one way of a set with lines that are never
+used again. A partition holds ways above its quota only with lines that keep hitting. The partition is soft, so
+ways that one partition does not use remain available to the others. The tag entry needs no partition field, and
+the victim choice stays a search for the invalid way of lowest rank or else rank 0.
+
+The monitors measure what each partition would gain from more ways. They keep a true-LRU shadow directory of 16
+entries for each partition in the 16 sampled sets whose set bits [2:0] equal ``SAMPLE_OFFSET``, and count hits
+by LRU position in saturating 16-bit counters. A hit at position k in a 16-way LRU directory is a hit that a
+partition with more than k ways would also have had, so the counters give each partition's hit curve. Sampling one
+set in eight scales every partition's counts alike and leaves their ratios unchanged.
+
+At the end of an epoch in monitored mode the allocator gives every partition one way and hands out the remaining
+16 - ``PARTITIONS`` ways one a cycle, each to the partition with the largest counter at its next position. This
+greedy choice is optimal while the hit curves are concave, and it needs only one comparison tree across the
+partitions. Halving the counters at every epoch lets the quotas follow a change of workload within a few epochs.
+
+Shadow tags
+~~~~~~~~~~~
+
+A shadow row holds one sampled set of one partition: 16 entries of an 11-bit partial tag (address bits [29:19]), a
+valid bit and a 4-bit LRU position, 256 bits in all. With 8 partitions and 16 sampled sets there are 128 rows. A
+64x256 macro holds 64 rows, so two macros are needed. Partition bit 2 selects the macro, and the row address is
+{partition bits [1:0], set bits [6:3]}. At 4 partitions the 64 rows fit in one macro.
+
+A shadow access reads the row at L0, updates it and writes it back two cycles later. The macro is busy in between,
+and a sampled access that finds it busy is neither counted nor inserted. Partial tags of 11 bits can alias, which
+adds false hits to the counts in well under 1% of sampled lookups (16 entries against 2^11 values).
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released on the clock. It passes a two-stage synchronizer
+(``reset_sync``), whose flops are cleared at once when ``rst_n`` falls. The synchronized reset then reaches the
+control registers through a registered distribution tree of two stages, which are ordinary flops without reset.
+Control registers take the reset synchronously, and datapath registers have none.
+
+The channel outputs ``in_credit``, ``rsp_valid`` and ``miss_valid`` are gated by the synchronizer's output, so
+they drop as soon as ``rst_n`` falls. The control registers are reset from the second rising edge after the
+fall, when the low level has passed the tree.
+
+The minimum length of a reset is 4 cycles of ``clk`` with the clock running, as given in "Interface of the
+Nitra-LLC slice", section "Reset". It is long enough for three reasons. The synchronizer asserts asynchronously, so the
+outputs stop whatever the length. After ``rst_n`` rises, the two synchronizer stages and the two tree stages carry
+the low level for at least four more cycles, so a reset of the minimum length holds every control register in
+reset for at least six rising edges, where one edge would clear it. A flit or credit already on a channel when
+``rst_n`` falls arrives within one cycle, while both ends of the channel are in reset, and is discarded.
+
+In test mode (``scan_mode`` at 1) the last stage of the tree is bypassed and ``rst_n`` drives the control
+registers directly. The bypass sits at the last stage so that no scan flop of the synchronizer or the tree drives a
+reset during shift.
+
+When the reset ends, the slice writes every tag, rank and shadow row to its cleared value, one row per cycle for
+128 cycles. The register file has 128 rows and sets the length. The tag and shadow macros have 64 rows each and
+are cleared within the same 128 cycles. Valid bits are cleared, and way i of every set gets rank i. No lookup is issued and no flit is
+taken into the pipeline during the clearing. Then the slice returns each class queue's depth on ``in_credit``, one
+credit per class per cycle.
+
+A reset alone, with the tile otherwise running, loses every line held, dirty lines included, because nothing is
+written back. It frees every MSHR, empties every queue, cuts off any line that was being sent on the response or
+miss channel, and returns the configuration registers, quotas and monitor counters to their reset values.
+``rst_n`` also resets the far ends of the three channels in the tile, so the credit counts on both sides start
+again from their reset values. A fill for a miss sent before the reset finds no MSHR waiting for it, so it is
+dropped and sets ``STATUS`` bit 2.
+
+Errors
+------
+
+The rules are given in "Interface of the Nitra-LLC slice", section "Errors". Every data word carries a (39,32)
+SEC-DED code and every tag entry a (32,26) code. The reasons behind the rules follow.
+
+- A correctable data error is corrected in the response and in a victim, and the stored word is not rewritten.
+  A rewrite would need a data array cycle that the issue stage has not reserved, and a single bad bit stays
+  correctable until a second one fails in the same word.
+- A correctable tag error cancels the operation, because the hit and the victim were decided on the wrong bits.
+  The corrected row is written, and the reissued operation uses the corrected row held by the slice, so a stuck
+  bit costs one reissue and cannot block its class.
+- Poison is kept in storage by writing a word with two check bits inverted, a pattern that every later read
+  decodes as uncorrectable. This covers a merge into a bad word and a beat that arrives poisoned.
+- An uncorrectable tag entry is never used as a hit or as a victim while another way can be, because its address
+  is unknown. It may have held the line of a later read, possibly dirty, so a read that misses in that set is
+  answered poisoned and its line is stored poisoned. The entry is written back as read, so the error stays visible.
+- An uncorrectable tag entry, an uncorrectable data word and a dropped fill each set a sticky bit of ``STATUS``.
+  Software can then find an error whose only trace left the slice on the miss channel.
+
+Clocking
+--------
+
+One clock tree, driven from the ``clk`` pin in the middle of the north edge, serves every flop and all 24 macro
+clock pins. The macro pins, the register file's ``rclk`` and ``wclk`` among them, are leaves of the register tree
+and not of a separate macro tree. The insertion delay must be at most 350 ps and the skew at most 80 ps across
+every flop and macro clock pin, in both modes and at both corners. The port registers sit near the mean arrival,
+because the port budgets are counted from it.
+
+The tree is planned and not left to the stock builder. An M7 trunk at double width and double spacing runs from the
+north pin down the central gap of the data row to a spine in the south band. A second spine runs above the data row
+and reaches the 16 data macro clock pins at the top of the row. The north band, the tag row and the compare band
+are served from the top of the trunk.
+
+Clock budget
+~~~~~~~~~~~~
+
+The farthest gated flop sits in the south band at one end of the middle 300 um. It is about 415 um of wire from the
+root: about 265 um down the trunk and 150 um along the south spine and its branch. Unbuffered at the platform's
+clock wire RC (51.4 ohm and 0.145 fF per um) that wire alone has an Elmore delay of 0.5 x 7.43 fs/um2 x 415^2 =
+640 ps, and a stock tree of buffers on the lower layers costs about 365 to 440 ps. M7 at double width has about an eighth of
+that resistance per um (about 6.3 ohm), so the trunk needs only two repeaters. The table gives the estimate at the slow corner,
+built from the kit's SS buffer and clock gate tables. It is replaced by the measured insertion of the first clock
+tree run.
+
+============================================ ========= ================
+Segment                                      Wire (um) Estimate (ps)
+============================================ ========= ================
+Root buffer at the north pin                 0         35
+M7 trunk, two repeaters                      265       95
+South spine on M6 at double width            120       50
+Branch buffer and local wire                 30        40
+Clock gate and leaf buffer                   0         80
+Total to the farthest flop                   415       300
+Limit                                                  350
+============================================ ========= ================
+
+The data macro clock pins are closer to the root than the south band flops and arrive early. That offset is used on
+purpose to ease hold at the macro inputs, and it counts against the skew limit. An offset of 40 ps at the slow
+corner shrinks to about 20 ps at the fast corner, because cell delays there are about half. The offset is sized at
+the fast corner. At that corner a flop's clock-to-output delay is about 45 ps against the macro's 50 ps hold time
+plus 8 ps of hold uncertainty, so an input driven straight from a flop misses hold by about 13 ps before any skew.
+
+Hold budget
+~~~~~~~~~~~
+
+The hold budget counts one delay buffer (``HB1xp67``, 0.058 um2, about 15 to 20 ps at the fast corner) for every
+macro input, and an allowance for the scan shift paths. The macro inputs are counted from the pins of the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Per macro
+     - Macros
+     - Inputs
+     - Area (um2)
+   * - Data macro (11 address, 39 write data, ``ce_in``, ``we_in``)
+     - 52
+     - 16
+     - 832
+     -
+   * - Tag and shadow macro (6 address, 256 write data, ``ce_in``, ``we_in``)
+     - 264
+     - 6
+     - 1,584
+     -
+   * - Register file (7 + 7 address, 64 write data, 64 write mask, ``ren_in``, ``wen_in``)
+     - 144
+     - 1
+     - 144
+     -
+   * - One buffer per macro input
+     -
+     -
+     - 2,560
+     - 149
+   * - Second buffer on a quarter of them (allowance)
+     -
+     -
+     - 640
+     - 37
+   * - Scan shift paths, one per 8 scan flops (allowance)
+     -
+     -
+     - 1,625
+     - 95
+   * - Total
+     -
+     -
+     -
+     - 281
+   * - Limit, 10% of 7,500 um2 of standard cells
+     -
+     -
+     -
+     - 750
+
+The total is about 3.7% of the standard-cell area. The hold-buffer share is measured after the tree's repair and
+on the final layout, against the limit of 10% of the standard-cell area.
+
+Clock gating
+~~~~~~~~~~~~
+
+Wide registers with an enable (port registers, queue entries, MSHRs, the tag and rank row registers and the line
+register) are clocked through the ``clock_gate`` wrapper, an integrated clock gate whose test enable is
+``scan_en``. In shift every gate is open. A gate drives one leaf group and sits at the branch level of the tree,
+and its delay is part of the budget above.
+
+Test
+----
+
+The slice has full scan with 16 chains. Each chain starts at its ``scan_in`` pin on the north edge and ends at its
+``scan_out`` pin on the south edge. Chains are stitched by location from north to south and balanced in length
+(about 810 flops each with 13,000 scan flops, 8.1 us per load at 100 MHz). A lockup latch, transparent while the
+clock is low, is placed wherever a chain passes from one clock branch to another. Macros are not in the chains.
+
+========= ========= =========== ============= ==============================================
+Mode      Period    ``scan_en`` ``scan_mode`` Use
+========= ========= =========== ============= ==============================================
+``func``  1.176 ns  0           0             Functional operation at 850 MHz
+``shift`` 10 ns     1           1             Scan shift at 100 MHz, every clock gate open
+========= ========= =========== ============= ==============================================
+
+Floorplan
+---------
+
+The outline is a rectangle as wide as the row of 16 data macros needs, and its height gives 54% starting
+utilization. Bands run from north to south in the order of the data flow.
+
+============= ============ ============================================================================
+Band          Height (um)  Contents
+============= ============ ============================================================================
+North edge                 Inbound, clock, reset and scan-in pins
+North band    19.4         Port registers, class queues, issue logic
+Tag row       46.8         Two tag pairs, the rank register file near the issue logic, the shadow pair
+Compare band  15.1 or more Tag compare, rank update, MSHRs, data address drivers, the upper clock spine
+Data row      166.6        16 data macros in 8 facing pairs, the central gap for the clock trunk
+South band    25.9         ECC decode overflow, line register, response and miss queues, output registers
+South edge                 Response, miss and scan-out pins, in the middle 300 um
+============= ============ ============================================================================
+
+The compare band takes whatever height the utilization leaves over the other bands. The north edge carries 376
+pins. The south edge carries 692 (322 response, 354 miss and 16 scan-out) in its middle 300 um, about 0.43 um per
+pin on the vertical layers. Every macro pin is on the left
+edge in M4, with address and clock at the top, write data in the middle and read data at the bottom. Macros are
+placed in R0 or MY only, which keeps that order, and none is flipped in X or rotated. In a pair the left macro is MY
+and the right one R0, so both face the channel between them. In the data row the backs of neighbouring pairs abut
+and form no standard-cell rows.
+
+The channels hold macro pin access, hold buffers and the ECC logic of their pair, and each is wide enough for a
+tap cell in every row (tap spacing 25 um, macro halo 1.08 um).
+
+============ =========== ==========================================================================
+Channel      Width (um)  Sizing
+============ =========== ==========================================================================
+Data pair    16.2        104 macro pins, about 100 hold buffers, two encoders and decoders
+Tag pair     30.24       1,042 macro pins on consecutive M4 tracks, about 530 hold buffers
+Shadow pair  21.6        1,042 macro pins, about 530 hold buffers, the monitor update logic
+Rank         16.2        210 macro pins, the rank update and its bypass
+Central gap  4.32        M7 trunk at double width and spacing, no rows
+============ =========== ==========================================================================
+
+A tag pair's channel is set by its pins. Each of the 1,042 pins (521 per macro) needs a vertical escape. M3 and M5
+give 1/0.036 + 1/0.048 = 48.6 vertical tracks per um, so the escapes need about 21.4 um, and the halos, the M5
+straps and the rows for the buffers bring that to 30.24 um.
+
+Power
+-----
+
+Signals use M1 to M7, and M8 and M9 carry power only. Standard-cell rails on M1 are strapped on M5, M6, M7, M8 and
+M9. The M5 straps run over the macros and reach their M4 power pins. Supply is fed at bump sites on M9.
+
+Static IR drop must stay at or under 3% of the supply on each rail (VDD drop and VSS rise counted separately). The
+analysis takes 6 mW per data macro, 3 mW per 64x256 macro and 2 mW for the register file, 116 mW in all at 8
+partitions, and the standard cells at the activity of the sustained workload run.
+
+Timing budgets
+--------------
+
+Setup is checked at the slow corner (SS, 0.63 V, 100 C) and hold at both the slow and the fast corner (FF, 0.77 V,
+0 C), in both modes, with extracted parasitics. Clock uncertainty is 35 ps for setup and 8 ps for hold. On-chip
+variation is a derate of 5% on cells and nets (0.95 early, 1.05 late). The macros have only a typical view, which is
+used unchanged at both corners, so they are derated by 10%.
+
+Port budgets are the time taken outside the slice, counted from the mean clock arrival at the registers, and apply
+to both directions of each channel. The inside share is what remains of the period after the budget and the setup
+uncertainty.
+
+=========================== ======================================================= ============ ============
+Channel                     Ports                                                   Budget (ps)  Inside (ps)
+=========================== ======================================================= ============ ============
+Inbound, north              ``in_valid``, ``in_vc``, ``in_header``, ``in_data``,    470          671
+                            ``in_be``, ``in_credit``
+Response, south             ``rsp_valid``, ``rsp_header``, ``rsp_data``,            530          611
+                            ``rsp_credit``
+Miss, south                 ``miss_valid``, ``miss_header``, ``miss_data``,         590          551
+                            ``miss_be``, ``miss_credit``
+Shift mode                  Every scan and channel port                             3,000        6,965
+=========================== ======================================================= ============ ============
+
+The miss channel has the largest budget, because its memory-side agent sits farther away. ``rst_n`` is
+asynchronous. Its assertion must reach the synchronizer within one period, and it has no hold requirement.
+
+Main sizes and margins
+----------------------
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The response channel carries one 256-bit flit a cycle, so a stream of hits returns one line every two cycles:
+64 B x 850 MHz / 2 = 27.2 GB/s, or 500 lines per 1000 cycles. The sustained workload run of the testbench
+must report at least 497 (figure ``hit_lines_per_kcycle``). The lookup pipeline takes one operation a cycle, twice
+the response rate, so the response channel sets the throughput of hits.
+
+A hit is answered 5 cycles after its flit is in the inbound port registers (I, L0, L1, L2, L3, R), against a limit
+of 7. One of the two spare cycles is kept for a retiming stage on the data address broadcast across the data row.
+The idle-pipeline run reports the figure ``hit_latency_cycles``.
+
+Credits and queues
+~~~~~~~~~~~~~~~~~~
+
+A channel runs at full rate when its credits cover the round trip of one credit. On the response and miss
+channels the round trip is about 5 cycles when the receiver frees each flit in the cycle after it arrives. The
+receiver captures the flit and registers the credit, and the slice captures the credit, updates its counter and
+sends the next flit. The default depths of 8 therefore keep one flit a cycle and leave 3 cycles for a slower
+receiver. On the inbound channel a credit is returned when the operation passes L1. The round trip from capture to
+the capture of the flit that reuses the credit is about 6 cycles, and the queue depth of 8 leaves 2 cycles of
+margin.
+
+============================= ========= ====================================================================
+Queue                         Depth     Reason
+============================= ========= ====================================================================
+Class 0 and class 1           8 flits   Above the inbound round trip of about 6 cycles
+Response queue                8 entries One response each. A slot is held about 7 cycles from L0 to beat 1,
+                                        so a line every two cycles needs 4, and a fill needs 4 at once.
+Miss queue                    4 entries One miss, victim or forwarded write each, drained in order
+Response and miss credits     8 flits   Above the outbound round trip of about 5 cycles
+============================= ========= ====================================================================
+
+MSHRs
+~~~~~
+
+The slice has 16 MSHRs with up to four read targets each, and the MSHR number travels in transaction ID bits
+[15:12]. By Little's law 16 outstanding misses sustain one miss every 8 cycles for a memory round trip of up to 128
+cycles, or one every 16 cycles at 256. Four targets let several cores read one missing line without holding class
+0 for a memory latency. A 17th distinct miss, or a fifth read of one line, waits at the head of class 0.
+
+Outline
+~~~~~~~
+
+The width is set by the data row.
+
+=============================================== ===============
+Item                                            Width (um)
+=============================================== ===============
+16 data macros of 20.33 um                      325.3
+8 pair channels of 16.2 um                      129.6
+Central gap                                     4.3
+Macro positions on the 0.054 um site grid       0.4
+Core width                                      459.6
+Two edge margins of 2.16 um                     4.3
+Outline width                                   464.0
+=============================================== ===============
+
+The height gives 54% utilization, counted as (standard-cell area + macro area) / core area. Tap and end cells take
+about 0.3% of the core, and flops are counted at the size of the scan flops that replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Macro area, Liberty (16 x 3,353.9 + 6 x 1,517.4 + 275.2)
+     - 63,042 um2
+   * - Macro area, placed footprint (16 x 3,387.0 + 6 x 1,556.1 + 280.9)
+     - 63,809 um2
+   * - **Standard-cell area at trial synthesis (estimate)**
+     - **7,000 to 8,000 um2, about 13,000 scan flops**
+   * - Core height, (63,809 + 7,500) / ((0.54 - 0.003) x 459.6)
+     - 288.9 um, 289.17 um on the 0.27 um row grid
+   * - Core height at 7,000 and at 8,000 um2
+     - 287.0 and 291.1 um
+   * - Least height of the bands (25.9 + 166.6 + 15.1 + 46.8 + 19.4)
+     - 273.9 um
+   * - Outline, core plus two margins of 2.16 um
+     - 464.0 x 293.5 um
+
+The row in bold is an estimate and is replaced by the measured figure of the trial synthesis run, from which the
+floorplan recomputes the height. The queues alone hold about 12,500 flops (5,376 in the class queues, 4,592 in the
+response queue and 2,556 in the miss queue) and the monitor counters another 2,048, so the measured area is
+expected above the estimate and the outline taller.
+
+Partitions
+~~~~~~~~~~
+
+``PARTITIONS`` may be set from 4 to 8, with 8 planned. It sets the number of quota registers, the monitor counters
+(16 of 16 bits per partition), the width of the allocator's comparison and the shadow rows (16 per partition).
+From 5 to 8 partitions two shadow macros are needed, and at 4 one. Going from 8 to 4 removes one 64x256 macro
+(1,556 um2, 264 macro inputs and 3 mW) and 1,024 counter flops (about 370 um2), which lowers the core by about
+8 um. The choice is made once the trial synthesis gives the area.
