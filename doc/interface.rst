@@ -172,7 +172,7 @@ Word offset    Register          Reset Fields
 ============== ================= ===== ===================================================================
 0x000          ``CONTROL``       0     [0] quota mode: 0 fixed quotas, 1 monitored quotas
 0x001          ``SLICE``         0     [5:0] slice number, address bits [18:13] of the lines held here
-0x002          ``EPOCH_LENGTH``  65536 [23:0] cycles in one monitor epoch; a value under 64 is taken as 64
+0x002          ``EPOCH_LENGTH``  65536 [23:0] cycles in one monitor epoch; a value under 64 is stored as 64
 0x003          ``SAMPLE_OFFSET`` 0     [2:0] sampled sets are those whose set bits [2:0] equal this value
 0x004          ``STATUS``        0     [0] uncorrectable tag entry found, [1] uncorrectable data word read,
                                        [2] unexpected fill dropped, [14:8] set of the last uncorrectable
@@ -208,7 +208,9 @@ its write, two cycles later, and a sampled access that finds its shadow macro bu
 
 At the end of each epoch in monitored mode the allocator gives every partition one way and then hands out the
 remaining ways one at a time, one a cycle, to the partition whose counter at its next position (the number of ways
-it holds so far) is largest, ties going to the lower partition ID. Sampled accesses are not counted while it runs.
+it holds so far) is largest, ties going to the lower partition ID. The allocation runs in the last cycles of the epoch, so an epoch lasts
+exactly ``EPOCH_LENGTH`` cycles. Sampled accesses are not counted while it runs, nor in the three cycles before it,
+and an increment in flight when the counters halve is dropped.
 The quotas then change together, every counter is halved, and ``EPOCH_COUNT`` rises by one. In fixed mode the epoch
 counter still runs and the counters still halve at every epoch, but quotas are left alone.
 
