@@ -193,11 +193,14 @@ Replacement
 Each set keeps a rank from 0 to 15 for every way, and the ranks of a set are always a permutation of 0 to 15. The
 clearing after reset gives way i rank i. Rank 0 is evicted first.
 
-- A hit at rank r swaps the way with the way at rank r+1 (a hit at rank 15 changes nothing).
+- A hit at rank r, by a read or a writeback, swaps the way with the way at rank r+1 (a hit at rank 15 changes
+  nothing).
 - A fill or an allocating full writeback of partition p, with quota q, takes as its victim the invalid way of lowest
   rank, or else the way of rank 0, and inserts the new line at rank q-1. With the victim at rank v, the ranks v+1 to
   q-1 drop by one when v < q-1, and the ranks q-1 to v-1 rise by one when v > q-1.
 - A way whose tag entry is uncorrectable never hits and is never taken as a victim while another way can be.
+- A rank row that is found not to be a permutation, after a bit error in the rank memory, is replaced by the
+  cleared row, way i at rank i, before it is updated.
 
 The monitors sample the 16 sets whose set bits [2:0] equal ``SAMPLE_OFFSET``. For each partition and sampled set
 they keep a 16-entry shadow directory of 11-bit partial tags (address bits [29:19]) in true LRU order, position 0
@@ -221,8 +224,9 @@ Every data word is stored with 7 SEC-DED check bits, and every tag entry with 6.
 
 - A correctable data error is corrected in the response and in a victim. The stored word is not rewritten.
 - An uncorrectable data word sets the poison bit of its beat in the response or victim, and ``STATUS`` bit 1.
-- A partial writeback that merges into an uncorrectable word writes the merged word with two check bits inverted,
-  so that it still reads as uncorrectable.
+- A partial writeback that merges into an uncorrectable word, keeping some of its old bytes, writes the merged word
+  with two check bits inverted, so that it still reads as uncorrectable. A word whose four bytes are all written
+  is stored with valid check bits.
 - Every word of a beat that arrives poisoned, in a fill or in a writeback, is written with two check bits inverted,
   so the poison is kept while the line is stored.
 - A correctable tag error cancels the operation that found it, writes the corrected row, and issues the operation
@@ -232,6 +236,8 @@ Every data word is stored with 7 SEC-DED check bits, and every tag entry with 6.
   while another way can be, and it is written back exactly as read when its row is rewritten. A read that misses in
   a set holding such an entry is answered with the poison bit set on both beats, and its line is stored poisoned,
   because the lost entry may have held that line. A partial writeback that misses there is forwarded with poison set.
+  When every way of a set holds an uncorrectable entry, the victim's address is unknown, so the victim is
+  replaced without a writeback and its data is lost.
 
 Reset
 -----

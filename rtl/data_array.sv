@@ -1,0 +1,155 @@
+module data_array
+  import llc_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         scan_en,
+
+  // write data of the operation at L1
+  input  logic                         write_data_load,
+  input  logic [DATA_BITS-1:0]         head_data [2],
+  input  logic [BE_BITS-1:0]           head_be [2],
+  input  logic [1:0]                   head_poison,
+  output logic [2*DATA_BITS-1:0]       write_data,
+  output logic [2*BE_BITS-1:0]         write_be,
+  output logic [1:0]                   write_poison,
+
+  // L2 line read
+  input  logic                         l2_read,
+  input  logic [SET_BITS-1:0]          l2_set,
+  input  logic [WAY_BITS-1:0]          l2_way,
+
+  // L3 victim read and line register
+  input  logic                         l3_read,
+  input  logic [SET_BITS-1:0]          l3_set,
+  input  logic [WAY_BITS-1:0]          l3_way,
+  input  logic                         l3_line_load,
+  input  logic                         l3_merge,
+  input  logic                         l3_poison_all,
+
+  // L4 line write
+  input  logic                         l4_write,
+  input  logic [SET_BITS-1:0]          l4_set,
+  input  logic [WAY_BITS-1:0]          l4_way,
+
+  // decoded line, in the cycle after a read
+  output logic [WORDS*WORD_BITS-1:0]   decoded,
+  output logic [WORDS-1:0]             word_uncorrectable
+);
+
+  // write data register
+  logic                        write_data_clk;
+  logic [2*DATA_BITS-1:0]      write_data_q;
+  logic [2*BE_BITS-1:0]        write_be_q;
+  logic [1:0]                  write_poison_q;
+
+  // line register
+  logic                        line_clk;
+  logic [WORDS*WORD_BITS-1:0]  line_q;
+  logic [WORDS-1:0]            line_poison_q;
+  logic [WORDS*WORD_BITS-1:0]  line_next;
+  logic [WORDS-1:0]            poison_next;
+
+  // macro access
+  logic                        enable;
+  logic [SET_BITS+WAY_BITS-1:0] address;
+
+  clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (write_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    write_data_q <= {head_data[1], head_data[0]};
+    write_be_q <= {head_be[1], head_be[0]};
+    write_poison_q <= head_poison;
+  end
+
+  assign write_data = write_data_q;
+  assign write_be = write_be_q;
+  assign write_poison = write_poison_q;
+
+  // one access a cycle, kept apart by the issue reservations
+  assign enable = l2_read | l3_read | l4_write;
+
+  always_comb begin
+    if (l4_write) begin
+      address = {l4_set, l4_way};
+    end else if (l3_read) begin
+      address = {l3_set, l3_way};
+    end else begin
+      address = {l2_set, l2_way};
+    end
+  end
+
+  for (genvar k = 0; k < WORDS; k++) begin : g_word
+    logic [CODE_BITS-1:0]       read_code;
+    logic [WORD_CHECK_BITS-1:0] check;
+    logic [WORD_CHECK_BITS-1:0] stored_check;
+    logic                       correctable;
+    logic [3:0]                 be;
+    logic                       beat_poison;
+
+    // merge and poison
+    assign be = write_be_q[k*4 +: 4];
+    assign beat_poison = write_poison_q[k / BEAT_WORDS];
+
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      assign line_next[k*WORD_BITS+b*8 +: 8] = (l3_merge && !be[b]) ? decoded[k*WORD_BITS+b*8 +: 8] : write_data_q[k*WORD_BITS+b*8 +: 8];
+    end
+
+    assign poison_next[k] = beat_poison | l3_poison_all | (l3_merge & word_uncorrectable[k] & ~(&be));
+
+    // poisoned words are stored with two check bits inverted
+    ecc_encode #(
+      .DATA_BITS  (WORD_BITS),
+      .CHECK_BITS (WORD_CHECK_BITS)
+    ) u_encode (
+      .data  (line_q[k*WORD_BITS +: WORD_BITS]),
+      .check (check)
+    );
+
+    assign stored_check = check ^ {5'b00000, {2{line_poison_q[k]}}};
+
+    sram_2048x39 u_ram (
+      .clk        (clk),
+      .enable     (enable),
+      .write      (l4_write),
+      .address    (address),
+      .write_data ({stored_check, line_q[k*WORD_BITS +: WORD_BITS]}),
+      .read_data  (read_code)
+    );
+
+    ecc_decode #(
+      .DATA_BITS  (WORD_BITS),
+      .CHECK_BITS (WORD_CHECK_BITS)
+    ) u_decode (
+      .data          (read_code[WORD_BITS-1:0]),
+      .check         (read_code[CODE_BITS-1:WORD_BITS]),
+      .corrected     (decoded[k*WORD_BITS +: WORD_BITS]),
+      .correctable   (correctable),
+      .uncorrectable (word_uncorrectable[k])
+    );
+  end
+
+  // line register
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (l3_line_load),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_q <= line_next;
+    line_poison_q <= poison_next;
+  end
+
+  // one access a cycle
+  always_ff @(posedge clk) begin
+    assert (32'(l2_read) + 32'(l3_read) + 32'(l4_write) <= 1)
+      else $error("data array accessed twice in one cycle");
+  end
+
+endmodule
