@@ -32,7 +32,9 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=reset", "+test=replacement", "+test=mshr",
+                 "+test=errors", "+test=partitions", "+test=monitor", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=random +seed=3"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/llc_model.sv",
