@@ -1,0 +1,30 @@
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+include $(FLOW_DIR)/synth.mk
+
+# timing at slow and fast
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/die_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export TARGET_UTILIZATION = 54
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/bands.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
+
+# routing layers: signals on M2 to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,85 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/llc_slice/base
+FLOW_THREADS ?= $(or $(THREADS),8)
+PLACED_ODB := build/flow/placed.odb
+
+# the platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan
+# twin, so flops map to DFFHQN and are swapped for SDFH after the floorplan.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+FLOW_RTL := design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FLOW_SDC := constraints/llc_slice_func.sdc
+FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/die_size.tcl flow/scan_swap.tcl
+
+.PHONY: synth floorplan place check-place check-place-cases flow-picture
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(PLACED_ODB)
+
+# synthesis
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) flow/synth.mk flow/synth.tcl
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+
+# floorplan; a changed SDC restarts here, read again with the synthesized netlist
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_SDC) $(FLOORPLAN_SCRIPTS)
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-2_1_floorplan do-2_floorplan.sdc
+
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/floorplan.tcl flow/macro_place.tcl flow/bands.tcl
+	$(ORFS) do-2_2_floorplan_macro
+
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb flow/tapcell.tcl
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan
+
+# global placement, timing driven, with the pins placed between its two passes
+$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io
+
+$(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb flow/floorplan.tcl flow/pins.tcl
+	$(ORFS) do-3_2_place_iop
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb flow/after_global_place.tcl
+	$(ORFS) do-3_3_place_gp
+
+$(PLACED_ODB): $(FLOW_RESULTS)/3_3_place_gp.odb
+	cp $< $@
+
+# the flow's own checks, then the sign-off constraint and tap checks
+check-place: $(PLACED_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_func CHECK_ODB=$(CURDIR)/$(PLACED_ODB) CHECK_MODE=func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_shift CHECK_ODB=$(CURDIR)/$(PLACED_ODB) CHECK_MODE=shift
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CURDIR)/$(PLACED_ODB)
+	signoff run signoff/llc_slice.toml --early $(PLACED_ODB) -j $(FLOW_THREADS) --out build/signoff/early
+
+# each bad input must make its check fail
+FLOW_CASES := $(wildcard tests/cases/flow_*)
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*)
+check-place-cases: $(PLACED_ODB)
+	@for input in $(FLOW_CASES); do \
+	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=case_$$(basename $$input) \
+	      CHECK_ODB=$(CURDIR)/$(PLACED_ODB) CHECK_MODE=func CHECK_CASE=$(CURDIR)/$$input >/dev/null 2>&1; \
+	  then echo "$$input: not caught"; exit 1; else echo "$$input: caught"; fi; \
+	done
+	@for input in $(FLOORPLAN_CASES); do \
+	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=case_$$(basename $$input) \
+	      CHECK_ODB=$(CURDIR)/$(PLACED_ODB) CHECK_CASE=$(CURDIR)/$$input >/dev/null 2>&1; \
+	  then echo "$$input: not caught"; exit 1; else echo "$$input: caught"; fi; \
+	done
+
+# placement picture
+flow-picture: $(PLACED_ODB)
+	PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=build/flow/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/picture.tcl

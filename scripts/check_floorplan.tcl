@@ -1,0 +1,211 @@
+set failures 0
+proc fail {message} {
+  global failures
+  incr failures
+  puts "FAIL: $message"
+}
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+source $::env(PLATFORM_TCL)
+read_db $::env(CHECK_ODB)
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty $library
+}
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  source $::env(CHECK_CASE)
+}
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# starting utilization: cells, taps and macros over the core
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "utilization %.2f%%: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+  $utilization $cell_area $macro_area [um [$core dx]] [um [$core dy]]]
+if {abs($utilization - $::env(TARGET_UTILIZATION)) > 1.0} {
+  fail [format "utilization %.2f%% is not within 1 point of %s%%" $utilization $::env(TARGET_UTILIZATION)]
+}
+
+# keep-outs: no row, so no legal site, within a macro's halo, and the tag and shadow channels
+# kept from the placer
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set intruders 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x
+        && [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
+      if {[incr intruders] <= 5} {
+        fail "row [$row getName] enters the halo of [$macro getName]"
+      }
+    }
+  }
+}
+if {$intruders > 5} {
+  fail "[expr {$intruders - 5}] more rows enter macro halos"
+}
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr soft
+  }
+}
+if {$soft < 3} {
+  fail "$soft soft blockages, expected at least the two tag channels and the shadow channel"
+}
+
+# macros in R0 or MY, each pair mirrored so that its pins face the channel between the two
+proc pairs {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName] -> index]} {
+      dict set found $index $inst
+    }
+  }
+  return $found
+}
+foreach macro $macros {
+  if {[$macro getOrient] ni {R0 MY}} {
+    fail "macro [$macro getName] is in orientation [$macro getOrient]"
+  }
+}
+foreach {master pattern count} {
+  fakeram7_2048x39 {g_word\\?\[(\d+)\\?\]} 16
+  fakeram7_64x256 {g_bank\\?\[(\d+)\\?\]} 4
+  fakeram7_64x256 {g_shadow\\?\[(\d+)\\?\]} 2
+} {
+  set found [pairs $master $pattern]
+  if {[dict size $found] != $count} {
+    fail "found [dict size $found] of $count $master macros matching $pattern"
+    continue
+  }
+  for {set left 0} {$left < $count} {incr left 2} {
+    set west [dict get $found $left]
+    set east [dict get $found [expr {$left + 1}]]
+    if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+      fail "[$west getName] and [$east getName] are not a MY and R0 pair"
+    }
+    set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    if {$channel < 14.0 || $channel > 40.0} {
+      fail [format "channel between %s and %s is %.2f um wide" [$west getName] [$east getName] $channel]
+    }
+  }
+}
+
+# pin sides: inbound and scan inputs north, response, miss and scan outputs south in the middle 300 um
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach pin [$bterm getBPins] {
+      foreach shape [$pin getBoxes] {
+        if {[[$shape getTechLayer] getName] ne "M9"} {
+          fail "supply pin $name has a shape on [[$shape getTechLayer] getName]"
+        }
+      }
+    }
+    continue
+  }
+  if {[regexp {^(clk|rst_n|in_\w+|scan_en|scan_mode|scan_in)(\[\d+\])?$} $name]} {
+    if {[$box yMax] != [$die yMax]} {
+      fail "$name is not on the north edge"
+    }
+  } elseif {[regexp {^(rsp_\w+|miss_\w+|scan_out)(\[\d+\])?$} $name]} {
+    if {[$box yMin] != [$die yMin]} {
+      fail "$name is not on the south edge"
+    } elseif {abs([$box xCenter] - $middle) > [expr {150.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]} {
+      fail "$name is outside the middle 300 um of the south edge"
+    }
+  } else {
+    fail "$name has no side in the floorplan"
+  }
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {[[$shape getTechLayer] getRoutingLevel] > 7} {
+        fail "$name has a shape on [[$shape getTechLayer] getName]"
+      }
+    }
+  }
+}
+set clock [[$block findBTerm clk] getBBox]
+if {abs([$clock xCenter] - $middle) > [expr {5.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]} {
+  fail "clk is not at the middle of the north edge"
+}
+
+# scan: every flop but the reset synchronizer's two is a scan flop with its enable on scan_en
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan 0
+set synchronizer 0
+foreach register [all_registers -edge_triggered -cells] {
+  set inst [sta::sta_to_db_inst $register]
+  if {[[$inst getMaster] isBlock]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+      fail "scan flop [$inst getName] has its enable off scan_en"
+    }
+    incr scan
+  } elseif {[regexp {reset_sync} [$inst getName]] && [$inst findITerm RESETN] ne "NULL"} {
+    incr synchronizer
+  } else {
+    fail "flop [$inst getName] ($master) is not a scan flop"
+  }
+}
+puts "scan flops $scan, synchronizer flops $synchronizer"
+if {$synchronizer != 2} {
+  fail "the reset synchronizer has $synchronizer flops, expected 2"
+}
+
+# routing layers: signals on M1 to M7, power on M8 and M9
+if {$::env(MAX_ROUTING_LAYER) ne "M7"} {
+  fail "signals may reach $::env(MAX_ROUTING_LAYER)"
+}
+foreach layer {M8 M9} {
+  foreach net {VDD VSS} {
+    set shapes 0
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach shape [$wire getWires] {
+        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $layer} {
+          incr shapes
+        }
+      }
+    }
+    if {$shapes == 0} {
+      fail "$net has no straps on $layer"
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getSWires]] > 0} {
+    fail "signal net [$net getName] has special wiring"
+  }
+}
+
+if {$failures > 0} {
+  puts "floorplan check: $failures failures"
+  exit 1
+}
+puts "floorplan check: clean"
