@@ -25,3 +25,9 @@ model = ["sim/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+# clock and reset pins come from the tile's spine buffers, which the locked limits do not name
+[[timing.port]]
+name = ["clk", "rst_n"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
