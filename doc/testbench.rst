@@ -90,7 +90,12 @@ Plusargs                         What it checks
 ``+test=replacement``            Misses into cleared sets at quotas 2, 9 and 16: dirty lines from full writebacks,
                                  reads and writebacks that hit between them, clean fills and probes, with every
                                  victim predicted. Then all eight partitions with different quotas share one
-                                 set.
+                                 set. Last, two sets that differ in set bit 2 are filled with dirty lines, and
+                                 each way in turn sinks to rank 0 (the way below it is hit, once a rank), rises
+                                 to rank 15 and sinks again, with the hits of the two sets alternating through
+                                 the bypasses. Every way is thus hit at every rank and is the partner of a hit
+                                 at every rank. After every two ways, inserts at rank 15 evict all 32 lines,
+                                 and the victims' addresses give the rank order of both sets.
 ``+test=mshr``                   Two reads of one line in consecutive cycles; a read, then a partial writeback of
                                  the line; a read with a full writeback behind it; twenty distinct misses (all 16
                                  MSHRs busy) with a hit behind them that must wait; four reads of a missing line
@@ -103,16 +108,24 @@ Plusargs                         What it checks
                                  tag entry; a dirty line whose tag entry gets two flipped bits (never written
                                  back, ``STATUS`` bit 0 and its set, a read returns poison); tag bits stuck at the
                                  wrong value in a set that is read, written and filled; an unexpected fill
-                                 (``STATUS`` bit 2). ``STATUS`` bits are cleared by writing 1.
+                                 (``STATUS`` bit 2). ``STATUS`` bits are cleared by writing 1. Last, a line with
+                                 one flipped bit in every word is read, merged twice by partial writebacks whose
+                                 enables keep every byte once, flipped again at other bits and read, so every
+                                 word written must carry valid check bits and the kept bytes.
 ``+test=partitions``             Reset quotas, every register and unused offset, read-only registers, quota limits
                                  (0 and values above 16), every unused opcode and ``FILL`` on class 0
                                  (``RSP_ERROR``), partition IDs 0 to 7 with their own quotas in one set, and
                                  forwarded partial writes with the requester's partition.
 ``+test=monitor``                Sampled reads of one partition 1, 2, 3 and 4 cycles apart against the busy shadow
                                  macro, counters read and compared. After a reset, epochs of length 10 must last
-                                 64 cycles. Then a long epoch in which partition
-                                 0 hits 65,586 times at position 1 (the counter must saturate) while partition 1
-                                 hits at positions 1 to 8, then the allocation, the halved counters and the quotas.
+                                 64 cycles. Then an epoch of 5,000 cycles in which partitions 0, 1, 2, 3 and 5
+                                 hit at positions 1 to 3, partitions 1 and 5 in the same sampled set, with
+                                 accesses 3 cycles apart. The allocation gives partitions 0 to 7 quotas of 2, 2,
+                                 4, 2, 1, 3, 1 and 1, and in one step partition 0 comes second to partition 2.
+                                 Counters are compared before and after the allocation, and every quota is read
+                                 back. Then a long epoch in which partition 0 hits 65,586 times at position 1
+                                 (the counter must saturate) while partition 1 hits at positions 1 to 8, then
+                                 the allocation, the halved counters and the quotas.
 ``+test=random +seed=N``         Random reads, full and partial writebacks, configuration packets and bad opcodes
                                  over hot sets, with random memory latency, credit rates and holds, random class
                                  mixing, partitions 0 to 7. Odd seeds run monitored mode with epochs of 64 to 160
@@ -167,7 +180,8 @@ What is not checked
 - Monitor counters and quotas in monitored mode under random traffic, and the exact cycle at which an epoch ends.
   ``EPOCH_COUNT`` is only read for changes.
 - The mapping of partitions to the two shadow macros, which the specification does not give. Busy-macro tests use
-  one partition at a time.
+  one partition at a time, and partitions that share a sampled set are kept 3 cycles apart, so only the
+  independence of their shadow directories is checked.
 - Whether a merge into an uncorrectable word, or a read of a line stored poisoned from memory, sets ``STATUS`` bit
   1; the model allows both.
 - Poison on a partial writeback beat. Poison is only sent on full writebacks and fills.

@@ -1288,6 +1288,87 @@ module llc_tb #(
     final_sweep();
   endtask
 
+  // lines to hit in two sets
+  bit [39:0] hit_order [2][$];
+
+  // a way sinks to rank 0 when each way below it is hit once, from the nearest down
+  function automatic void sink_order(int s, int set, int way);
+    for (int r = model.rank[set][way] - 1; r >= 0; r--) begin
+      hit_order[s].push_back(make_address(model.tag[set][model.way_at_rank(set, r)], set));
+    end
+  endfunction
+
+  // hits of two sets sent alternately, one a cycle where credits allow
+  task automatic alternate_hits();
+    int serial;
+    for (int i = 0; i < hit_order[0].size() || i < hit_order[1].size(); i++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (i < hit_order[s].size()) begin
+          if ((i + s) % 5 == 4) begin
+            serial = writeback(3, hit_order[s][i], random_line(), random_enable(), 2'b00);
+          end else begin
+            serial = read(3, hit_order[s][i]);
+          end
+        end
+      end
+      while (queue0.size() > 6) begin
+        tick();
+      end
+    end
+    while (queue0.size() > 0) begin
+      tick();
+    end
+    hit_order[0].delete();
+    hit_order[1].delete();
+  endtask
+
+  // each way of two sets sinks to rank 0, rises to rank 15 and sinks again, so it is hit at every rank and is
+  // the partner of a hit at every rank. every two ways, both sets are emptied in rank order and refilled
+  task automatic rank_sweeps(int first_set, int second_set);
+    int sets [2];
+    int serial;
+    int way;
+    sets = '{first_set, second_set};
+    set_quota(3, 16);
+    wait_idle();
+    for (int i = 0; i < 16; i++) begin
+      for (int s = 0; s < 2; s++) begin
+        serial = write_full(3, make_address(21'($urandom), sets[s]));
+      end
+      wait_idle();
+    end
+    for (int pair = 0; pair < 8; pair++) begin
+      for (int w = 2 * pair; w < 2 * pair + 2; w++) begin
+        for (int s = 0; s < 2; s++) begin
+          sink_order(s, sets[s], (w + 5 * s) % 16);
+        end
+        alternate_hits();
+        for (int s = 0; s < 2; s++) begin
+          way = (w + 5 * s) % 16;
+          for (int r = 0; r < 15; r++) begin
+            hit_order[s].push_back(make_address(model.tag[sets[s]][way], sets[s]));
+          end
+        end
+        alternate_hits();
+        for (int s = 0; s < 2; s++) begin
+          sink_order(s, sets[s], (w + 5 * s) % 16);
+        end
+        alternate_hits();
+      end
+
+      // inserts at rank 15 evict every line from rank 0 up, each a predicted victim
+      for (int i = 0; i < 16; i++) begin
+        for (int s = 0; s < 2; s++) begin
+          serial = write_full(3, make_address(21'($urandom), sets[s]));
+        end
+        while (queue0.size() > 6) begin
+          tick();
+        end
+      end
+      wait_idle();
+    end
+  endtask
+
   task automatic test_replacement();
     int quotas [3] = '{2, 9, 16};
     int parts [3] = '{1, 2, 3};
@@ -1344,6 +1425,7 @@ module llc_tb #(
         wait_idle();
       end
     end
+    rank_sweeps(45, 41);
     $display("INFO replacement hits=%0d misses=%0d victims=%0d", model.hits, model.misses, model.victims);
     final_sweep();
   endtask
@@ -1599,6 +1681,34 @@ module llc_tb #(
     read_register(REG_STATUS, value);
     check(value[2] == 1, "STATUS bit 2 not set by an unexpected fill");
     write_register(REG_STATUS, 32'h4);
+
+    // a correctable flip in every word, then merges that keep every byte once
+    write_register(REG_STATUS, 32'h7);
+    set = 16;
+    address = make_address(21'($urandom), set);
+    serial = write_full(2, address);
+    wait_idle();
+    way = model.way_of(address);
+    for (int k = 0; k < 16; k++) begin
+      llc_fault_pkg::flip_data_word(set, way, k, 39'h1 << ((7 * k + 3) % 39));
+    end
+    settle_faults();
+    serial = read(2, address);
+    wait_idle();
+    serial = writeback(2, address, random_line(), 64'h5555_5555_5555_5555, 2'b00);
+    wait_idle();
+    serial = read(2, address);
+    wait_idle();
+    serial = writeback(2, address, random_line(), 64'haaaa_aaaa_aaaa_aaaa, 2'b00);
+    wait_idle();
+    for (int k = 0; k < 16; k++) begin
+      llc_fault_pkg::flip_data_word(set, way, k, 39'h1 << ((11 * k + 20) % 39));
+    end
+    settle_faults();
+    serial = read(2, address);
+    wait_idle();
+    read_register(REG_STATUS, value);
+    check(value[1] == 0, "STATUS bit 1 set by correctable data words");
     final_sweep();
   endtask
 
@@ -1686,6 +1796,66 @@ module llc_tb #(
     end
   endtask
 
+  // five partitions compete for ways, and partitions 1 and 5 share a shadow row index
+  task automatic allocation_epoch();
+    int group_partition [8] = '{2, 2, 2, 3, 5, 5, 1, 0};
+    int group_position [8] = '{1, 2, 3, 1, 1, 2, 1, 1};
+    int group_hits [8] = '{40, 33, 12, 30, 20, 15, 8, 10};
+    int group_row [8] = '{1, 2, 3, 4, 5, 6, 5, 7};
+    bit [39:0] lines [8][$];
+    bit [31:0] value;
+    int serial;
+    int epoch;
+    write_register(REG_SAMPLE_OFFSET, 5);
+    write_register(REG_EPOCH_LENGTH, 5000);
+    read_register(REG_EPOCH_COUNT, value);
+    poll_epoch(value[15:0], 400);
+    read_register(REG_EPOCH_COUNT, value);
+    epoch = value[15:0];
+
+    // position k of a group is hit by k+1 lines taken in turn
+    for (int g = 0; g < 8; g++) begin
+      for (int i = 0; i <= group_position[g]; i++) begin
+        lines[g].push_back(make_address(21'($urandom), 8 * group_row[g] + 5));
+        serial = read(group_partition[g], lines[g][i]);
+        wait_idle();
+      end
+    end
+    for (int g = 0; g < 8; g++) begin
+      for (int h = 0; h < group_hits[g]; h++) begin
+        serial = read(group_partition[g], lines[g][h % (group_position[g] + 1)]);
+        tick(3);
+      end
+    end
+    wait_idle();
+    foreach (group_partition[g]) begin
+      if (group_position[g] == 1) begin
+        check_counters(group_partition[g]);
+      end
+    end
+    read_register(REG_EPOCH_COUNT, value);
+    check(int'(value[15:0]) == epoch, "the allocation epoch ended before its traffic was done");
+
+    // the allocation, the quotas read back and the halved counters
+    poll_epoch(epoch, 5400);
+    model.epoch_end();
+    for (int p = 0; p < 8; p++) begin
+      serial = config_read(REG_QUOTA + p);
+    end
+    foreach (group_partition[g]) begin
+      if (group_position[g] == 1) begin
+        check_counters(group_partition[g]);
+      end
+    end
+    $display("INFO allocation among five partitions: %0d %0d %0d %0d %0d %0d %0d %0d", model.quota[0],
+             model.quota[1], model.quota[2], model.quota[3], model.quota[4], model.quota[5], model.quota[6],
+             model.quota[7]);
+    write_register(REG_SAMPLE_OFFSET, 0);
+    write_register(REG_EPOCH_LENGTH, 10);
+    read_register(REG_EPOCH_COUNT, value);
+    poll_epoch(value[15:0], 5400);
+  endtask
+
   task automatic test_monitor();
     bit [39:0] a [$];
     bit [39:0] b [$];
@@ -1733,6 +1903,7 @@ module llc_tb #(
     poll_epoch(value[15:0], 70000);
     read_register(REG_EPOCH_COUNT, value);
     poll_epoch(value[15:0], 400);
+    allocation_epoch();
     // a length under 64 is taken as 64
     begin
       bit [31:0] first;
