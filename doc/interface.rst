@@ -13,7 +13,7 @@ Parameters
 ================ ======= ===============================================================
 Parameter        Default Meaning
 ================ ======= ===============================================================
-``PARTITIONS``   8       Partitions tracked by the replacement (4 to 8)
+``PARTITIONS``   4       Partitions tracked by the replacement (4 to 8)
 ``RSP_CREDITS``  8       Depth of the response receiver, in flits
 ``MISS_CREDITS`` 8       Depth of the memory-side receiver of the miss channel, in flits
 ================ ======= ===============================================================
@@ -115,7 +115,7 @@ rows and then returns each queue's depth as credits, one per class per cycle, so
 ``in_credit[1]`` are both high for the eight cycles that follow the clearing. A flit sent without a credit is lost
 and leaves the slice in an undefined state.
 
-A flit leaves its queue, and its credit is returned, when its operation passes the second lookup stage. The slice
+A flit leaves its queue, and its credit is returned, when its operation passes the third lookup stage. The slice
 returns at most one credit per class in a cycle, and credits that are owed are returned in the following cycles.
 The sender must count ``in_credit`` pulses and never assume the depth.
 

@@ -3,9 +3,9 @@ Lookup pipeline
 
 The slice has one in-order lookup pipeline that takes one operation a cycle. Class-0 requests and class-1 fills
 share it. An operation is issued at L0 only when every resource that it can need later is reserved, so nothing
-stalls past L0. An operation can still be cancelled at L1, together with the younger operation at L0, and is then
-issued again from its queue. Flits stay in their class queue until their operation passes L1, which is also when
-their credits are returned.
+stalls past L0. An operation can still be cancelled at L2, together with the younger operations at L1 and L0, and is
+then issued again from its queue. Flits stay in their class queue until their operation passes L2, which is also
+when their credits are returned.
 
 Stages
 ------
@@ -17,14 +17,20 @@ I         ``in_port``      Inbound port flops. Partition IDs at or above ``PARTI
 L0        ``issue``        Class arbitration, hazard checks and reservations. Tag, rank and shadow read
                            addresses are driven to the macros.
 L1        ``tag_compare``  Tag row from the macros, or from the corrected-row register. Sixteen syndromes and the
-                           16-way compare in parallel, MSHR match, rank bypass into the L2 rank register. Pass or
-                           cancel.
-L2        ``rank_unit``    Rank update and victim choice from the registered row. Data array read of a hit.
-                           Configuration write. The new tag row is formed into the tag write register.
-L3        ``data_array``   Tag row write, rank row write, victim read. The 16 decoders deliver a hit's line into
-                           the response queue. The line register takes write or merged data. Miss-queue entries
-                           are allocated.
-L4        ``data_array``   Line write from the line register, victim data into the miss queue.
+                           16-way compare in parallel, MSHR match, rank bypass into the L2 rank register. The
+                           hit vector, the error flags and the match are registered.
+L2        ``issue``        Pass or cancel from the registered results. MSHR allocate or join, queue pop and
+                           credits, reservation returns, monitor commit. Rank update and victim choice. Data
+                           array read of a hit. Configuration write. The new tag row is formed into the tag write
+                           register.
+L3        ``data_array``   Tag row write, rank row write, victim read. The 16 decoders take the read data into
+                           the line register in the south band. The write data are copied into the write line
+                           register beside the macros. Miss-queue entries are allocated, and the response is
+                           formed into the push register of the response queue.
+L4        ``data_array``   Line write from the write line register, merged with the line register. Responses
+                           are pushed into the response queue, a hit's line from the line register.
+L5        ``miss_queue``   Victim data from the line register, or forwarded write data from the write line
+                           register, into the miss-queue entry.
 R         ``rsp_queue``    Beat 0 in the response output flops, beat 1 in the next cycle.
 ========= ================ ======================================================================================
 
@@ -38,40 +44,44 @@ n           Flit in the inbound port flops; L0 drives the tag and rank read addr
 n+1         Tag and rank rows at the macro outputs (L1)
 n+2         Hit way and rank row registered (L2); data address {set, way} at the data macros
 n+3         Line at the data macro outputs (L3), decoded
-n+4         Decoded line in a response queue entry
-n+5         Beat 0 in the response output flops
+n+4         Decoded line in the line register (L4), pushed into the response queue
+n+5         Beat 0 in the response output flops, the line in a response queue entry
 n+6         Beat 1 in the response output flops
 =========== ==================================================================================
 
-The hit latency is 5 cycles, and no retiming stage is used on the data address broadcast. The response channel
-sends one line every two cycles, so a stream of hits is paced by the response slots after the first six.
+A push into an empty response queue sends its first beat in the same cycle, straight from the push, when the
+channel holds the credits. The hit latency is therefore 5 cycles, and no retiming stage is used on the data address
+broadcast. The response channel sends one line every two cycles, so a stream of hits is paced by the response slots
+after the first six.
 
 Operations
 ----------
 
-The outcome of an operation is decided at L1 and carried in the L2 to L4 registers.
+The lookup results of L1 are registered, the outcome of an operation is decided from them at L2, and it is carried
+in the L3 and L4 registers.
 
 ======================= ========================== ============= ============== ==============================
-Operation               Outcome at L1              Tag row (L3)  Data array     Queues
+Operation               Outcome at L2              Tag row (L3)  Data array     Queues
 ======================= ========================== ============= ============== ==============================
-``READ``                hit                        no            read at L2     line response at L3
+``READ``                hit                        no            read at L2     line response at L4
 ``READ``                miss, MSHR joined          no            no             none; slot returned
 ``READ``                miss, MSHR allocated       no            no             ``MISS_READ`` at L3
-``WRITEBACK``, full     hit                        dirty set     write at L4    acknowledgement at L3
-``WRITEBACK``, partial  hit                        dirty set     read at L2,    acknowledgement at L3
+``WRITEBACK``, full     hit                        dirty set     write at L4    acknowledgement at L4
+``WRITEBACK``, partial  hit                        dirty set     read at L2,    acknowledgement at L4
                                                                  write at L4
-``WRITEBACK``, full     miss                       victim way    victim read at acknowledgement at L3, dirty
-                                                   replaced      L3, write at   victim at L3 and L4
+``WRITEBACK``, full     miss                       victim way    victim read at acknowledgement at L4, dirty
+                                                   replaced      L3, write at   victim at L3, its data at L5
                                                                  L4
 ``WRITEBACK``, partial  miss                       no            no             ``MISS_WRITE_PARTIAL`` at L3,
-                                                                                acknowledgement at L3
+                                                                                its data at L5,
+                                                                                acknowledgement at L4
 ``FILL``                MSHR waiting for the line  victim way    victim read at one line response per target
-                                                   replaced      L3, write at   at L3, dirty victim at L3
-                                                                 L4             and L4
+                                                   replaced      L3, write at   at L4, dirty victim at L3,
+                                                                 L4             its data at L5
 ``FILL``                no such MSHR               no            no             none; ``STATUS`` bit 2
-``CONFIG_WRITE``        always passes              no            no             acknowledgement at L3
-``CONFIG_READ``         always passes              no            no             register value at L3
-other class-0 opcode    always passes              no            no             ``RSP_ERROR`` at L3
+``CONFIG_WRITE``        always passes              no            no             acknowledgement at L4
+``CONFIG_READ``         always passes              no            no             register value at L4
+other class-0 opcode    always passes              no            no             ``RSP_ERROR`` at L4
 ======================= ========================== ============= ============== ==============================
 
 A victim is read only when it is valid, dirty and correctable. The configuration register is written at L2, and a
@@ -94,28 +104,33 @@ Three counters track free resources net of the reservations of the operations in
 ================= ========== =================================== ===================================================
 Counter           Reset      Taken at L0                         Returned
 ================= ========== =================================== ===================================================
-Response slots    6          1 by every class-0 operation, 4 by  1 by a read that joins or allocates an MSHR (L1);
-                             a fill                              4 less the target count by a fill (L1), 4 by a
-                                                                 dropped fill; the reservation of a cancelled
-                                                                 operation (L1); 1 when a queue entry has been sent
+Response slots    6          1 by every class-0 operation, 4 by  1 by a read that joins or allocates an MSHR (L2);
+                             a fill                              4 less the target count by a fill (L2), 4 by a
+                                                                 dropped fill; the reservations of a cancelled
+                                                                 operation and of the L1 operation dropped with it
+                                                                 (L2); 1 when a queue entry has been sent
 Miss-queue        4          1 by a read, a writeback or a fill  by a read hit or join, a writeback hit and a
-entries                                                          dropped fill (L1); by a fill or allocating
+entries                                                          dropped fill (L2); by a fill or allocating
                                                                  writeback without a dirty victim (L3); by a
-                                                                 cancelled operation (L1); 1 when an entry has been
-                                                                 sent
-MSHRs             16         1 by a read                         by a read that hits or joins (L1), by a cancelled
-                                                                 read (L1), 1 when a fill retires its MSHR (L3)
+                                                                 cancelled operation and the L1 operation dropped
+                                                                 with it (L2); 1 in the cycle after an entry has
+                                                                 been sent
+MSHRs             16         1 by a read                         by a read that hits or joins (L2), by a cancelled
+                                                                 read and a read dropped with it (L2), 1 when a fill
+                                                                 retires its MSHR (L3)
 ================= ========== =================================== ===================================================
 
-A fill needs 4 free response slots and 1 miss-queue entry. Returns decided at L1 are added to the counters one
-cycle later, which only delays them.
+A fill needs 4 free response slots and 1 miss-queue entry. Returns decided at L2 are added to the counters one
+cycle later, which only delays them. The target count of a fill is read at L2, after every join ahead of it has
+been written.
 
 Hazards
 ~~~~~~~
 
 The conditions below hold an operation at L0. The tag users are reads, writebacks and fills. Writers at L1 are
-writebacks and fills. Writers at L2 and L3 are operations that will write the tag row or the data array there or
-later: writeback hits, allocating writebacks, fills and tag corrections.
+writebacks and fills. Because the outcome is only decided at L2, the writers at L2 are every writeback, every fill
+and every operation with a correctable tag error. Writers at L3 are operations that will write the tag row or the
+data array there or later: writeback hits, allocating writebacks, fills and tag corrections.
 
 ===================== ========================================================================================
 Hazard                Condition for holding the L0 operation
@@ -124,8 +139,8 @@ Same set              A tag user, and a writer at L1, L2 or L3 has the same set
 Tag port              A tag user, and the tag write register writes the tag pair of the same set bit 6 in
                       this cycle
 Data array            A read or writeback (data at L2) while the L1 operation is a writeback or fill (victim
-                      read at L3) or the L2 operation writes at L4; a writeback or fill (data at L3) while the
-                      L1 operation is a writeback or fill (write at L4)
+                      read at L3) or the L2 operation is a writeback or fill (write at L4); a writeback or
+                      fill (data at L3) while the L1 operation is a writeback or fill (write at L4)
 Write data register   A writeback or fill while the L1 operation is a writeback or fill
 Configuration         A read or writeback while a configuration write is at L1 or L2
 MSHR wait             A class-0 operation while the queue head waits for the MSHR that it could not join
@@ -133,8 +148,10 @@ Clearing              Any operation during the clearing after reset
 ===================== ========================================================================================
 
 The data array is used by at most one operation in a cycle: hits and partial writebacks read at L2, victims are
-read at L3, and lines are written at L4. The write data register is loaded when a writeback or fill passes L1 and
-is read at L3, so two such operations are kept at least two cycles apart.
+read at L3, and lines are written at L4. The write data register is loaded when a writeback or fill passes L2 and
+is copied into the write line register at L3, which is read at L4 and L5, so two such operations are kept at least
+two cycles apart. The line register holds the
+decoded data of a read in the cycle after the data leave the macros, which is the only cycle in which it is used.
 
 Rank update and bypasses
 ------------------------
@@ -164,24 +181,29 @@ of 0 to 15 is replaced by the reset order (way i, rank i). Inserts use the quota
 Cancel and reissue
 ------------------
 
+A cause is found at L1, registered, and acted on at L2.
+
 =============================================== =============================================================
-Cause at L1                                     Action
+Cause                                           Action
 =============================================== =============================================================
-Correctable error in any entry of the tag row   The operation moves on alone to L2 as a tag correction,
+Correctable error in any entry of the tag row   The operation becomes a tag correction at L2, moves on alone,
                                                 writes the corrected row at L3, and is issued again
 A writeback matches an MSHR                     The class-0 head waits until the MSHR retires
 A read matches an MSHR that holds four targets  The class-0 head waits until the MSHR retires
 =============================================== =============================================================
 
-On a cancel the operation at L0 is dropped and both issue positions return to their queue heads. The corrected row
-is kept in a register with its set. An operation at L1 on that set uses it in place of the macro output, and every
-later tag write of that set updates it, so a stuck bit causes one cancel and no more.
+On a cancel the operations at L1 and L0 are dropped and both issue positions return to their queue heads. The
+corrected row is kept in a register with its set. An operation at L1 on that set uses it in place of the macro
+output, and every later tag write of that set updates it, so a stuck bit causes one cancel and no more.
 
 MSHR lifecycle
 --------------
 
-An MSHR is allocated at L1 by a read that misses and matches no MSHR, and the next operation at L1 already matches
-it. It records the line, the poison flag (the tag row held an uncorrectable entry) and up to four targets of
+An MSHR is allocated at L2 by a read that misses and matches no MSHR. The operation one behind it, at L1 in that
+cycle, matches the new MSHR through a bypass that compares its line with the line of the allocating read, and is
+given the index being allocated. Joins are written at L2 as well. The operation at L1 registers only whether and
+which MSHR it matched, and whether that MSHR is full is read at L2, after a join one ahead has been written. It
+records the line, the poison flag (the tag row held an uncorrectable entry) and up to four targets of
 transaction ID and partition. A read that matches an MSHR with fewer than four targets joins it. The fill names the
 MSHR in transaction ID bits [15:12] and is accepted only if that MSHR is busy for the fill's line. The fill reads
 the targets and retires the MSHR at L3. Inserts by a fill use the partition of its first target.
@@ -192,8 +214,8 @@ Fills and victims
 A fill and an allocating writeback choose their victim at L2 and register its way, tag and dirty state. At L3 the
 tag row is written with the new entry (dirty for a writeback, clean for a fill), the victim is read if it is dirty,
 and a ``MISS_WRITEBACK`` entry is allocated with its address rebuilt from the tag, ``SLICE`` and the set. At L4
-the new line is written and the decoded victim completes the miss-queue entry. The fill's line is written into one
-response queue entry per target at L3.
+the new line is written and the victim is decoded into the line register, from which it completes the miss-queue
+entry at L5. The fill's line is written into one response queue entry per target at L4.
 
 Read-modify-write timing
 ------------------------
@@ -201,26 +223,30 @@ Read-modify-write timing
 ========= ===========================================================================
 Stage     Partial writeback that hits
 ========= ===========================================================================
-L1        Byte enables and data of both flits into the write data register
-L2        Data array read of {set, way}; tag row with the dirty bit into the write register
-L3        Old words decoded, merged byte by byte into the line register; tag row written
-L4        Line register encoded and written; poisoned words with check bits [1:0] inverted
+L2        Byte enables and data of both flits into the write data register; data array read of
+          {set, way}; tag row with the dirty bit into the write register
+L3        Old words decoded into the line register; write data into the write line register;
+          kept bytes registered; tag row written
+L4        Write line merged byte by byte with the line register, encoded and written; poisoned
+          words with check bits [1:0] inverted
 ========= ===========================================================================
 
 Response queue
 --------------
 
-The response queue has 6 entries of one line each, with the header fields of one response. Entries are written
-at L3 in operation order, up to four at once for a fill. The head entry is sent when the channel holds enough
-credits, two for a line, so that its beats go out in consecutive cycles. A line's poison bit is per beat, from
+The response queue has 6 entries of one line each, with the header fields of one response. The response is formed
+at L3 and registered, and entries are written at L4 in operation order, up to four at once for a fill. The head
+entry is sent when the channel holds enough credits, two for a line, so that its beats go out in consecutive cycles.
+When the queue is empty, the first entry of a push is sent in the cycle of the push. The push register and the
+decision to send sit in the south band, and the send decision reads its own copy of the head pointer. A line's poison bit is per beat, from
 the decoders' uncorrectable flags, or for a fill from the beat's poison bit and the MSHR's poison flag.
 
 Miss queue
 ----------
 
 The miss queue has 4 entries of one line with byte enables. Entries are allocated at L3 in operation order, so a
-victim written back ahead of a later miss of its line reaches memory first. A victim's entry is completed at L4 and
-the head waits for it. ``MISS_READ`` is one flit with data and byte enables zero. Writes need two credits before
+victim written back ahead of a later miss of its line reaches memory first. The entry of a victim or of a forwarded
+write is completed at L5, from the line register or the write line register, and the head waits for it. ``MISS_READ`` is one flit with data and byte enables zero. Writes need two credits before
 their first beat is sent.
 
 Clearing and reset
@@ -230,8 +256,8 @@ Clearing and reset
 place of the second register. After reset the slice writes zero entries with their check bits to every tag row,
 the reset order to every rank row and zero to every shadow row, one row a cycle for 128 cycles. The slice then
 returns 8 credits per class, one per cycle, and takes flits from the cycle after the first credit pulse.
-``in_credit``, ``rsp_valid`` and ``miss_valid`` are gated by the synchronizer output, so they fall as soon as
-``rst_n`` falls.
+``in_credit`` is gated by the synchronizer output, and ``rsp_valid`` and ``miss_valid`` by a second synchronizer
+of ``rst_n`` beside the south outputs, so all three fall as soon as ``rst_n`` falls.
 
 Clock gating
 ------------
@@ -243,8 +269,9 @@ Bank                       Enable
 ========================== ==================================
 Inbound port flops         ``in_valid``
 Class queue entry          Write of that entry
-Write data register        Writeback or fill passing L1
-Line register              L3 line load
+Write data register        Writeback or fill passing L2
+Write line register        Writeback or fill at L3
+Line register              Read data at the data macro outputs
 L2 tag row register        Operation moving to L2
 Tag write register         Tag row write at L2
 Corrected-row register     Correction or write of its set
@@ -253,6 +280,7 @@ L2 rank register           Operation with ranks moving to L2
 MSHR entry                 Allocation or join of that entry
 Response queue entry       Write of that entry
 Miss queue entry           Header write, and data write
+Output flops of a channel  A beat sent
 ========================== ==================================
 
 Errors

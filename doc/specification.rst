@@ -6,8 +6,9 @@ holds 64 slices, 8 MB in all, one in each tile behind the private L2 caches. Rep
 monitors count each partition's hits by recency position, a greedy allocator turns the counts into way quotas at
 every epoch, and a partition's misses are inserted at its quota position in the recency order.
 
-The slice is implemented flat in ASAP7 at 850 MHz (period 1.176 ns). It holds 23 SRAM macros and about 50,000
-standard cells. Data flows from north to south. Flits arrive from the ring stop at the north edge, and responses and
+The slice is implemented flat in ASAP7 at 850 MHz (period 1.176 ns). It holds 22 SRAM macros at the chosen
+``PARTITIONS`` of 4 (23 at 8) and about 92,000 cells at synthesis, against the 50,000 planned (section
+"Partitions"). Data flows from north to south. Flits arrive from the ring stop at the north edge, and responses and
 misses leave at the south edge, so every hit crosses the data array. The ports, header, opcodes, credits,
 registers, replacement rules, errors, reset and ordering are specified in "Interface of the Nitra-LLC slice" and are
 not repeated here.
@@ -467,5 +468,21 @@ Partitions
 ``PARTITIONS`` may be set from 4 to 8, with 8 planned. It sets the number of quota registers, the monitor counters
 (16 of 16 bits per partition), the width of the allocator's comparison and the shadow rows (16 per partition).
 From 5 to 8 partitions two shadow macros are needed, and at 4 one. Going from 8 to 4 removes one 64x256 macro
-(1,556 um2, 264 macro inputs and 3 mW) and 1,024 counter flops (about 370 um2), which lowers the core by about
-8 um. The choice is made once the trial synthesis gives the area.
+(1,556 um2, 264 macro inputs and 3 mW) and 1,024 counter flops.
+
+The setting was chosen by trial synthesis to come nearest the planned 50,000 cells. Every setting that was tried
+is listed below, counted by the flow's synthesis (cells include the macros, buffers and the clock gates).
+
+======================================= =========== ======== ======== =========
+RTL                                     PARTITIONS  Cells    Flops    Macros
+======================================= =========== ======== ======== =========
+First synthesis of the complete RTL     8           110,857  20,856   23
+Pipeline with registered decisions      8           101,495  19,925   23
+Pipeline with registered decisions      6           95,457   19,363   23
+Pipeline with registered decisions      4           92,154   18,796   22
+======================================= =========== ======== ======== =========
+
+``PARTITIONS`` is therefore 4, and the slice holds 22 macros. The count stays far above the plan's estimate at
+every setting, because the queues and the line registers alone hold about 12,000 flops (two class queues of 8
+flits of 352 bits, the response queue of 6 lines and the miss queue of 4 lines) against the plan's 13,000 flops
+for the whole slice. The outline follows the measured area, so the die is taller than the plan's 283 um.

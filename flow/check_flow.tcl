@@ -124,8 +124,12 @@ proc behind_gate {instance pin} {
   if {[dict exists $gated $instance]} {
     return 1
   }
-  # an input that only gated registers launch into
-  set starts [get_fanin -to [sta::find_pin $instance/$pin] -startpoints_only -flat]
+  # an input, or an output port, that only gated registers launch into
+  if {$instance eq ""} {
+    set starts [get_fanin -to [get_ports $pin] -startpoints_only -flat]
+  } else {
+    set starts [get_fanin -to [sta::find_pin $instance/$pin] -startpoints_only -flat]
+  }
   if {[llength $starts] == 0} {
     return 0
   }
@@ -168,6 +172,9 @@ dict for {what items} $sections {
   foreach item $items {
     if {[string match "*unconstrained endpoint*" $what] && $mode eq "shift"
         && [regexp {^(.*)/([^/]+)$} $item -> instance pin] && [behind_gate $instance $pin]} {
+      incr behind
+    } elseif {[string match "*unconstrained endpoint*" $what] && $mode eq "shift"
+        && [llength [get_ports -quiet $item]] == 1 && [behind_gate "" $item]} {
       incr behind
     } elseif {[string match "*missing set_input_delay*" $what] && $item in $asynchronous} {
       puts "note: $mode: $item is asynchronous and bounded by set_max_delay"

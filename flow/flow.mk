@@ -4,6 +4,9 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/llc_slice/base
 FLOW_THREADS ?= $(or $(THREADS),8)
 PLACED_ODB := build/flow/placed.odb
 
+# the design's partition count, for the floorplan check's shadow macros
+PARTITIONS := $(shell sed -n 's/^ *parameter int PARTITIONS = \([0-9]*\).*/\1/p' rtl/llc_slice.sv)
+
 # the platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan
 # twin, so flops map to DFFHQN and are swapped for SDFH after the floorplan.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -18,6 +21,25 @@ FLOW_RTL := design.json $(shell python3 -c 'import json; print(" ".join(json.loa
 FLOW_SDC := constraints/llc_slice_func.sdc
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/die_size.tcl flow/scan_swap.tcl
 
+# a stage is redone when the content of its inputs changes, not their dates: each stage depends on a
+# stamp holding the checksum of its inputs, rewritten only when that checksum changes
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+define flow_stamp
+$(FLOW_STAMPS)/$(1): FORCE
+	@mkdir -p $$(@D)
+	@sha1sum $(2) $(3) | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call flow_stamp,synth,$(FLOW_RTL) flow/synth.mk flow/synth.tcl,))
+$(eval $(call flow_stamp,floorplan,$(FLOW_SDC) $(FLOORPLAN_SCRIPTS),))
+$(eval $(call flow_stamp,macros,flow/floorplan.tcl flow/macro_place.tcl flow/bands.tcl,))
+$(eval $(call flow_stamp,taps,flow/tapcell.tcl,))
+$(eval $(call flow_stamp,grid,flow/pdn.tcl,))
+$(eval $(call flow_stamp,pins,flow/floorplan.tcl flow/pins.tcl,))
+$(eval $(call flow_stamp,place,flow/after_global_place.tcl,))
+.PHONY: FORCE
+FORCE:
+
 .PHONY: synth floorplan place check-place check-place-cases flow-picture
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -25,33 +47,33 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(PLACED_ODB)
 
 # synthesis
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) flow/synth.mk flow/synth.tcl
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
 
 # floorplan; a changed SDC restarts here, read again with the synthesized netlist
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_SDC) $(FLOORPLAN_SCRIPTS)
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-2_1_floorplan do-2_floorplan.sdc
 
-$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/floorplan.tcl flow/macro_place.tcl flow/bands.tcl
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_STAMPS)/macros
 	$(ORFS) do-2_2_floorplan_macro
 
-$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb flow/tapcell.tcl
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_STAMPS)/taps
 	$(ORFS) do-2_3_floorplan_tapcell
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_STAMPS)/grid
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan
 
 # global placement, timing driven, with the pins placed between its two passes
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb
 	$(ORFS) do-3_1_place_gp_skip_io
 
-$(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb flow/floorplan.tcl flow/pins.tcl
+$(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_STAMPS)/pins
 	$(ORFS) do-3_2_place_iop
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb flow/after_global_place.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_STAMPS)/place
 	$(ORFS) do-3_3_place_gp
 
 $(PLACED_ODB): $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -61,7 +83,7 @@ $(PLACED_ODB): $(FLOW_RESULTS)/3_3_place_gp.odb
 check-place: $(PLACED_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_func CHECK_ODB=$(CURDIR)/$(PLACED_ODB) CHECK_MODE=func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_shift CHECK_ODB=$(CURDIR)/$(PLACED_ODB) CHECK_MODE=shift
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CURDIR)/$(PLACED_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CURDIR)/$(PLACED_ODB) CHECK_PARTITIONS=$(PARTITIONS)
 	signoff run signoff/llc_slice.toml --early $(PLACED_ODB) -j $(FLOW_THREADS) --out build/signoff/early
 
 # each bad input must make its check fail
@@ -75,7 +97,7 @@ check-place-cases: $(PLACED_ODB)
 	done
 	@for input in $(FLOORPLAN_CASES); do \
 	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=case_$$(basename $$input) \
-	      CHECK_ODB=$(CURDIR)/$(PLACED_ODB) CHECK_CASE=$(CURDIR)/$$input >/dev/null 2>&1; \
+	      CHECK_ODB=$(CURDIR)/$(PLACED_ODB) CHECK_PARTITIONS=$(PARTITIONS) CHECK_CASE=$(CURDIR)/$$input >/dev/null 2>&1; \
 	  then echo "$$input: not caught"; exit 1; else echo "$$input: caught"; fi; \
 	done
 

@@ -4,21 +4,21 @@ module data_array
   input  logic                         clk,
   input  logic                         scan_en,
 
-  // write data of the operation at L1
+  // write data of the operation at L2
   input  logic                         write_data_load,
   input  logic [DATA_BITS-1:0]         head_data [2],
   input  logic [BE_BITS-1:0]           head_be [2],
   input  logic [1:0]                   head_poison,
-  output logic [2*DATA_BITS-1:0]       write_data,
   output logic [2*BE_BITS-1:0]         write_be,
   output logic [1:0]                   write_poison,
+  output logic [2*DATA_BITS-1:0]       write_line,
 
   // L2 line read
   input  logic                         l2_read,
   input  logic [SET_BITS-1:0]          l2_set,
   input  logic [WAY_BITS-1:0]          l2_way,
 
-  // L3 victim read and line register
+  // L3 victim read, write line register and merge terms for the L4 write
   input  logic                         l3_read,
   input  logic [SET_BITS-1:0]          l3_set,
   input  logic [WAY_BITS-1:0]          l3_way,
@@ -31,7 +31,7 @@ module data_array
   input  logic [SET_BITS-1:0]          l4_set,
   input  logic [WAY_BITS-1:0]          l4_way,
 
-  // decoded line, in the cycle after a read
+  // line register, holding the decoded line in the cycle after the read data
   output logic [WORDS*WORD_BITS-1:0]   decoded,
   output logic [WORDS-1:0]             word_uncorrectable
 );
@@ -42,12 +42,20 @@ module data_array
   logic [2*BE_BITS-1:0]        write_be_q;
   logic [1:0]                  write_poison_q;
 
-  // line register
+  // write line register, a copy of the write data beside the macros
+  logic                        write_line_clk;
+  logic [2*DATA_BITS-1:0]      write_line_q;
+
+  // line register and the merge terms of the L4 write
+  logic                        line_load_q;
   logic                        line_clk;
-  logic [WORDS*WORD_BITS-1:0]  line_q;
-  logic [WORDS-1:0]            line_poison_q;
   logic [WORDS*WORD_BITS-1:0]  line_next;
-  logic [WORDS-1:0]            poison_next;
+  logic [WORDS-1:0]            uncorrectable_next;
+  logic [WORDS*WORD_BITS-1:0]  line_q;
+  logic [WORDS-1:0]            line_uncorrectable_q;
+  logic [WORDS*4-1:0]          keep_q;
+  logic [WORDS-1:0]            partial_q;
+  logic                        poison_all_q;
 
   // macro access
   logic                        enable;
@@ -66,7 +74,18 @@ module data_array
     write_poison_q <= head_poison;
   end
 
-  assign write_data = write_data_q;
+  clock_gate u_write_line_gate (
+    .clk         (clk),
+    .enable      (l3_line_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_line_clk)
+  );
+
+  always_ff @(posedge write_line_clk) begin
+    write_line_q <= write_data_q;
+  end
+
+  assign write_line = write_line_q;
   assign write_be = write_be_q;
   assign write_poison = write_poison_q;
 
@@ -83,41 +102,54 @@ module data_array
     end
   end
 
+  // read data is at the macro outputs in the cycle after the access
+  always_ff @(posedge clk) begin
+    line_load_q <= l2_read | l3_read;
+  end
+
+  // bytes kept from the old line by a merge, and words that stay uncorrectable
+  always_ff @(posedge clk) begin
+    keep_q <= {(WORDS*4){l3_merge}} & ~write_be_q;
+    poison_all_q <= l3_poison_all;
+    for (int k = 0; k < WORDS; k++) begin
+      partial_q[k] <= l3_merge & ~(&write_be_q[k*4 +: 4]);
+    end
+  end
+
   for (genvar k = 0; k < WORDS; k++) begin : g_word
     logic [CODE_BITS-1:0]       read_code;
+    logic [WORD_BITS-1:0]       corrected;
+    logic                       correctable;
+    logic                       uncorrectable;
+    logic [WORD_BITS-1:0]       merged;
+    logic                       poison;
     logic [WORD_CHECK_BITS-1:0] check;
     logic [WORD_CHECK_BITS-1:0] stored_check;
-    logic                       correctable;
-    logic [3:0]                 be;
-    logic                       beat_poison;
 
-    // merge and poison
-    assign be = write_be_q[k*4 +: 4];
-    assign beat_poison = write_poison_q[k / BEAT_WORDS];
-
+    // merge at L4 from the line register and the write line register
     for (genvar b = 0; b < 4; b++) begin : g_byte
-      assign line_next[k*WORD_BITS+b*8 +: 8] = (l3_merge && !be[b]) ? decoded[k*WORD_BITS+b*8 +: 8] : write_data_q[k*WORD_BITS+b*8 +: 8];
+      assign merged[b*8 +: 8] = keep_q[k*4+b] ? line_q[k*WORD_BITS+b*8 +: 8] : write_line_q[k*WORD_BITS+b*8 +: 8];
     end
 
-    assign poison_next[k] = beat_poison | l3_poison_all | (l3_merge & word_uncorrectable[k] & ~(&be));
+    assign poison = write_poison_q[k / BEAT_WORDS] | poison_all_q | (partial_q[k] & line_uncorrectable_q[k]);
 
     // poisoned words are stored with two check bits inverted
     ecc_encode #(
       .DATA_BITS  (WORD_BITS),
       .CHECK_BITS (WORD_CHECK_BITS)
     ) u_encode (
-      .data  (line_q[k*WORD_BITS +: WORD_BITS]),
+      .data  (merged),
       .check (check)
     );
 
-    assign stored_check = check ^ {5'b00000, {2{line_poison_q[k]}}};
+    assign stored_check = check ^ {5'b00000, {2{poison}}};
 
     sram_2048x39 u_ram (
       .clk        (clk),
       .enable     (enable),
       .write      (l4_write),
       .address    (address),
-      .write_data ({stored_check, line_q[k*WORD_BITS +: WORD_BITS]}),
+      .write_data ({stored_check, merged}),
       .read_data  (read_code)
     );
 
@@ -127,24 +159,30 @@ module data_array
     ) u_decode (
       .data          (read_code[WORD_BITS-1:0]),
       .check         (read_code[CODE_BITS-1:WORD_BITS]),
-      .corrected     (decoded[k*WORD_BITS +: WORD_BITS]),
+      .corrected     (corrected),
       .correctable   (correctable),
-      .uncorrectable (word_uncorrectable[k])
+      .uncorrectable (uncorrectable)
     );
+
+    assign line_next[k*WORD_BITS +: WORD_BITS] = corrected;
+    assign uncorrectable_next[k] = uncorrectable;
   end
 
-  // line register
+  // line register in the south band
   clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (l3_line_load),
+    .enable      (line_load_q),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );
 
   always_ff @(posedge line_clk) begin
     line_q <= line_next;
-    line_poison_q <= poison_next;
+    line_uncorrectable_q <= uncorrectable_next;
   end
+
+  assign decoded = line_q;
+  assign word_uncorrectable = line_uncorrectable_q;
 
   // one access a cycle
   always_ff @(posedge clk) begin

@@ -22,20 +22,21 @@ module in_port
   output logic [1:0]             first_valid,
   output logic [1:0]             second_valid,
   output logic [HEADER_BITS-1:0] first_header [2],
+  output logic                   first_full,
 
   // L0 issue
   input  logic                   issue_valid,
   input  logic                   issue_class,
   input  logic                   issue_two,
 
-  // L1 pass or cancel
+  // L2 pass or cancel
   input  logic                   pop_valid,
   input  logic                   pop_class,
   input  logic                   pop_two,
   input  logic                   cancel,
 
-  // flits of the operation at L1, at the head of its class
-  input  logic                   head_class,
+  // flits of the operation at L2, at the head of its class
+  input  logic [1:0]             head_class,
   output logic [HEADER_BITS-1:0] head_header [2],
   output logic [DATA_BITS-1:0]   head_data [2],
   output logic [BE_BITS-1:0]     head_be [2]
@@ -49,6 +50,7 @@ module in_port
   logic [HEADER_BITS-1:0] port_header_q;
   logic [DATA_BITS-1:0]   port_data_q;
   logic [BE_BITS-1:0]     port_be_q;
+  logic                   port_full_q;
   logic                   open_q;
   logic                   port_clk;
   logic [2:0]             partition;
@@ -58,6 +60,8 @@ module in_port
   logic [HEADER_BITS-1:0] queue_header [2][DEPTH];
   logic [DATA_BITS-1:0]   queue_data [2][DEPTH];
   logic [BE_BITS-1:0]     queue_be [DEPTH];
+  logic [DEPTH-1:0]       queue_full;
+  logic [2:0]             second_position;
   logic [3:0]             tail_q [2];
   logic [3:0]             head_q [2];
   logic [3:0]             issue_q [2];
@@ -95,6 +99,7 @@ module in_port
     port_header_q <= {in_header[HEADER_BITS-1:H_PART_LO+3], reduced, in_header[H_PART_LO-1:0]};
     port_data_q <= in_data;
     port_be_q <= in_be;
+    port_full_q <= &in_be;
   end
 
   assign write_class[0] = port_valid_q & ~port_vc_q;
@@ -151,12 +156,15 @@ module in_port
       // fills carry no byte enables
       if (c == 0) begin : g_be
         logic [BE_BITS-1:0] be_q;
+        logic               full_q;
 
         always_ff @(posedge entry_clk) begin
           be_q <= port_be_q;
+          full_q <= port_full_q;
         end
 
         assign queue_be[e] = be_q;
+        assign queue_full[e] = full_q;
       end
     end
 
@@ -183,13 +191,18 @@ module in_port
 
   assign credit = credit_q;
 
+  // a class-0 candidate whose two flits have every byte enable set
+  assign second_position = issue_q[0][2:0] + 3'd1;
+  assign first_full = ((unissued[0] != 4'd0) ? queue_full[issue_q[0][2:0]] : port_full_q)
+                    & ((unissued[0] > 4'd1) ? queue_full[second_position] : port_full_q);
+
   // flits of the operation at L1
   for (genvar f = 0; f < 2; f++) begin : g_head
     logic [2:0] position;
 
-    assign position = head_q[head_class][2:0] + 3'(f);
-    assign head_header[f] = queue_header[head_class][position];
-    assign head_data[f] = queue_data[head_class][position];
+    assign position = head_q[head_class[f]][2:0] + 3'(f);
+    assign head_header[f] = queue_header[head_class[f]][position];
+    assign head_data[f] = queue_data[head_class[f]][position];
     assign head_be[f] = queue_be[head_q[0][2:0] + 3'(f)];
   end
 

@@ -23,9 +23,9 @@ module issue
   output logic                         pop_class,
   output logic                         pop_two,
   output logic                         cancel,
-  output logic                         head_class,
+  input  logic                         first_full,
+  output logic [1:0]                   head_class,
   input  logic [DATA_BITS-1:0]         head_data [2],
-  input  logic [BE_BITS-1:0]           head_be [2],
 
   // L0 reads
   output logic                         tag_read,
@@ -55,13 +55,15 @@ module issue
   // MSHRs
   input  logic                         match_any,
   input  logic [3:0]                   match_index,
-  input  logic                         match_full,
   input  logic                         fill_waiting,
-  input  logic [2:0]                   fill_count,
   input  logic [2:0]                   fill_partition,
   input  logic [3:0]                   free_index,
   input  logic [MSHRS-1:0]             mshr_busy,
   output logic [3:0]                   fill_index,
+  output logic                         mshr_pending,
+  output logic [TAG_BITS+SET_BITS-1:0] l2_line,
+  output logic [3:0]                   l2_mshr_index,
+  input  logic [2:0]                   mshr_count,
   output logic                         mshr_allocate,
   output logic                         mshr_join,
   output logic [TXN_BITS-1:0]          mshr_txn,
@@ -115,7 +117,7 @@ module issue
   output logic                         data_uncorrectable,
   output logic                         fill_dropped,
 
-  // response queue
+  // response queue, formed at L3
   output logic                         rsp_push,
   output logic [2:0]                   rsp_push_count,
   output logic                         rsp_push_line,
@@ -124,7 +126,8 @@ module issue
   output logic [TXN_BITS-1:0]          rsp_push_txn [MSHR_TARGETS],
   output logic [2:0]                   rsp_push_partition [MSHR_TARGETS],
   output logic [1:0]                   rsp_push_poison,
-  output logic [1:0]                   rsp_push_source,
+  output logic                         rsp_push_from_line,
+  output logic                         rsp_push_from_fill,
   output logic [31:0]                  rsp_push_value,
   input  logic                         rsp_freed,
 
@@ -135,18 +138,12 @@ module issue
   output logic [TXN_BITS-1:0]          miss_push_txn,
   output logic [ADDR_BITS-1:0]         miss_push_address,
   output logic                         miss_push_two,
-  output logic                         miss_push_with_data,
   output logic                         miss_push_full_be,
   output logic [1:0]                   miss_push_poison,
   output logic                         miss_complete,
   output logic [1:0]                   miss_complete_poison,
   input  logic                         miss_freed
 );
-
-  // response data sources
-  localparam logic [1:0] SOURCE_LINE = 2'd0;
-  localparam logic [1:0] SOURCE_FILL = 2'd1;
-  localparam logic [1:0] SOURCE_VALUE = 2'd2;
 
   // clearing
   logic                clear_q;
@@ -177,28 +174,29 @@ module issue
   logic                   l1_config_read_q;
   logic                   l1_error_q;
   logic                   l1_fill_q;
+  logic                   l1_full_q;
   logic [HEADER_BITS-1:0] l1_header_q;
 
   logic                   l2_valid_q;
   logic                   l2_rank_q;
-  logic                   l2_read_hit_q;
-  logic                   l2_read_allocate_q;
+  logic                   l2_class_q;
+  logic                   l2_class_n_q;
+  logic                   l2_read_q;
   logic                   l2_writeback_q;
-  logic                   l2_writeback_hit_q;
-  logic                   l2_writeback_full_q;
-  logic                   l2_writeback_allocate_q;
-  logic                   l2_writeback_forward_q;
-  logic                   l2_fill_q;
   logic                   l2_config_write_q;
   logic                   l2_config_read_q;
   logic                   l2_error_q;
-  logic                   l2_correction_q;
+  logic                   l2_fill_q;
+  logic                   l2_fill_ok_q;
+  logic                   l2_full_q;
+  logic                   l2_hit_q;
+  logic                   l2_correctable_q;
+  logic                   l2_uncorrectable_q;
+  logic                   l2_match_q;
+  logic [3:0]             l2_index_q;
   logic [HEADER_BITS-1:0] l2_header_q;
   logic [WAY_BITS-1:0]    l2_way_q;
-  logic [3:0]             l2_mshr_q;
-  logic                   l2_poison_q;
   logic [2:0]             l2_partition_q;
-  logic [31:0]            l2_value_q;
 
   logic                   l3_valid_q;
   logic                   l3_read_hit_q;
@@ -221,8 +219,15 @@ module issue
 
   logic                   l4_write_q;
   logic                   l4_victim_q;
+  logic                   l4_read_hit_q;
+  logic                   l4_merge_q;
   logic [SET_BITS-1:0]    l4_set_q;
   logic [WAY_BITS-1:0]    l4_way_q;
+  logic                   l5_victim_q;
+  logic                   l4_forward_q;
+  logic                   l5_forward_q;
+  logic [1:0]             l4_forward_poison_q;
+  logic [1:0]             l5_forward_poison_q;
 
   // L0
   logic [3:0]             opcode [2];
@@ -254,13 +259,13 @@ module issue
   logic                   go [2];
   logic                   read_class;
 
-  // reservations held by the operations in flight
+  // reservations held by the operations in flight; at L2 every writeback, fill and tag correction counts
   assign l1_writer = l1_valid_q & (l1_writeback_q | l1_fill_q);
-  assign l2_writer = l2_valid_q & (l2_writeback_hit_q | l2_writeback_allocate_q | l2_fill_q | l2_correction_q);
+  assign l2_writer = l2_valid_q & (l2_writeback_q | l2_fill_q | l2_correctable_q);
   assign l3_writer = l3_valid_q & (l3_writeback_hit_q | l3_writeback_allocate_q | l3_fill_q | l3_correction_q);
   assign l1_data3 = l1_valid_q & (l1_writeback_q | l1_fill_q);
   assign l1_data4 = l1_valid_q & (l1_writeback_q | l1_fill_q);
-  assign l2_data4 = l2_valid_q & (l2_writeback_hit_q | l2_writeback_allocate_q | l2_fill_q);
+  assign l2_data4 = l2_valid_q & (l2_writeback_q | l2_fill_q);
   assign l1_write_data = l1_valid_q & (l1_writeback_q | l1_fill_q);
 
   // lookups wait until a configuration write ahead of them has taken effect
@@ -325,56 +330,17 @@ module issue
   assign lookup_set = set[0];
   assign lookup_tag = first_header[0][H_ADDR_LO+19 +: SHADOW_TAG_BITS];
 
-  // L1
+  // L1: lookup results are registered and decided at L2
   logic [ADDR_BITS-1:0]   l1_address;
-  logic                   fill_ok;
-  logic                   uses_tags_l1;
-  logic                   tag_error;
-  logic                   mshr_conflict;
-  logic                   pass;
-  logic                   read_hit;
-  logic                   read_join;
-  logic                   read_allocate;
-  logic                   writeback_full;
-  logic                   writeback_hit;
-  logic                   writeback_allocate;
-  logic                   writeback_forward;
-  logic                   fill_go;
-  logic                   fill_drop;
-  logic                   move;
+  logic                   l1_fill_ok;
+  logic                   l1_move;
   logic [WAY_BITS-1:0]    hit_way;
 
   assign l1_address = l1_header_q[H_ADDR_LO +: ADDR_BITS];
   assign l1_set = l1_address[6 +: SET_BITS];
   assign l1_tag = l1_address[19 +: TAG_BITS];
   assign fill_index = l1_header_q[H_TXN_LO +: 4];
-  assign head_class = l1_class_q;
-
-  assign fill_ok = l1_fill_q & (l1_header_q[H_OPCODE_LO +: 4] == OP_FILL) & fill_waiting;
-  assign uses_tags_l1 = l1_read_q | l1_writeback_q | fill_ok;
-
-  // cancel on a correctable tag error or an MSHR that cannot be joined
-  assign tag_error = uses_tags_l1 & correctable_any;
-  assign mshr_conflict = match_any & (l1_writeback_q | (l1_read_q & match_full));
-  assign cancel = l1_valid_q & (tag_error | mshr_conflict);
-  assign pass = l1_valid_q & ~cancel;
-
-  // the same terms as pass, written out so that a read that matches no MSHR skips the join checks
-  assign read_hit = l1_valid_q & l1_read_q & ~tag_error & ~match_any & hit_any;
-  assign read_join = l1_valid_q & l1_read_q & ~tag_error & match_any & ~match_full;
-  assign read_allocate = l1_valid_q & l1_read_q & ~tag_error & ~match_any & ~hit_any;
-  assign writeback_full = (&head_be[0]) & (&head_be[1]);
-  assign writeback_hit = pass & l1_writeback_q & hit_any;
-  assign writeback_allocate = pass & l1_writeback_q & ~hit_any & writeback_full;
-  assign writeback_forward = pass & l1_writeback_q & ~hit_any & ~writeback_full;
-  assign fill_go = pass & fill_ok;
-  assign fill_drop = pass & l1_fill_q & ~fill_ok;
-
-  // a cancelled operation with a tag error moves on alone to write the corrected row
-  assign move = pass | (l1_valid_q & tag_error);
-  assign l2_load = move;
-  assign rank_load = move & (l1_read_q | l1_writeback_q | l1_fill_q);
-  assign write_data_load = pass & (l1_writeback_q | fill_ok);
+  assign l1_fill_ok = l1_fill_q & (l1_header_q[H_OPCODE_LO +: 4] == OP_FILL) & fill_waiting;
 
   always_comb begin
     hit_way = '0;
@@ -385,19 +351,79 @@ module issue
     end
   end
 
+  // the L1 operation moves on unless the L2 operation cancels
+  assign l1_move = l1_valid_q & ~cancel;
+  assign l2_load = l1_move;
+  assign rank_load = l1_move & (l1_read_q | l1_writeback_q | l1_fill_q);
+
+  // a read at L2 that may allocate is matched by the L1 operation as if its MSHR were written
+  assign mshr_pending = l2_valid_q & l2_read_q & ~l2_hit_q & ~l2_match_q;
+
+  // L2 decision
+  logic [ADDR_BITS-1:0]   l2_address;
+  logic                   uses_tags_l2;
+  logic                   tag_error;
+  logic                   match_full;
+  logic                   mshr_conflict;
+  logic                   pass;
+  logic                   correction;
+  logic                   move;
+  logic                   read_hit;
+  logic                   read_join;
+  logic                   read_allocate;
+  logic                   writeback_hit;
+  logic                   writeback_allocate;
+  logic                   writeback_forward;
+  logic                   fill_go;
+  logic                   fill_drop;
+
+  assign l2_address = l2_header_q[H_ADDR_LO +: ADDR_BITS];
+  assign l2_set = l2_address[6 +: SET_BITS];
+  assign l2_tag = l2_address[19 +: TAG_BITS];
+  assign l2_line = {l2_tag, l2_set};
+  assign l2_mshr_index = l2_index_q;
+  // each flit of the head has its own class select, the second from an inverted copy that synthesis keeps
+  // apart, so that each select drives half of the write data
+  assign head_class = {~l2_class_n_q, l2_class_q};
+
+  assign uses_tags_l2 = l2_read_q | l2_writeback_q | l2_fill_ok_q;
+
+  // cancel on a correctable tag error or an MSHR that cannot be joined
+  assign tag_error = uses_tags_l2 & l2_correctable_q;
+  assign match_full = mshr_count == 3'(MSHR_TARGETS);
+  assign mshr_conflict = l2_match_q & (l2_writeback_q | (l2_read_q & match_full));
+  assign cancel = l2_valid_q & (tag_error | mshr_conflict);
+  assign pass = l2_valid_q & ~cancel;
+
+  // a cancelled operation with a tag error moves on alone to write the corrected row
+  assign correction = l2_valid_q & tag_error;
+  assign move = pass | correction;
+
+  // the same terms as pass, written out so that a read that matches no MSHR skips the join checks
+  assign read_hit = l2_valid_q & l2_read_q & ~tag_error & ~l2_match_q & l2_hit_q;
+  assign read_join = l2_valid_q & l2_read_q & ~tag_error & l2_match_q & ~match_full;
+  assign read_allocate = l2_valid_q & l2_read_q & ~tag_error & ~l2_match_q & ~l2_hit_q;
+  assign writeback_hit = pass & l2_writeback_q & l2_hit_q;
+  assign writeback_allocate = pass & l2_writeback_q & ~l2_hit_q & l2_full_q;
+  assign writeback_forward = pass & l2_writeback_q & ~l2_hit_q & ~l2_full_q;
+  assign fill_go = pass & l2_fill_ok_q;
+  assign fill_drop = pass & l2_fill_q & ~l2_fill_ok_q;
+
+  assign write_data_load = pass & (l2_writeback_q | l2_fill_ok_q);
+
   assign pop_valid = pass;
-  assign pop_class = l1_class_q;
-  assign pop_two = l1_writeback_q | l1_fill_q;
+  assign pop_class = l2_class_q;
+  assign pop_two = l2_writeback_q | l2_fill_q;
 
   assign mshr_allocate = read_allocate;
   assign mshr_join = read_join;
-  assign mshr_txn = l1_header_q[H_TXN_LO +: TXN_BITS];
-  assign mshr_partition = l1_header_q[H_PART_LO +: 3];
-  assign mshr_poison = uncorrectable_any;
+  assign mshr_txn = l2_header_q[H_TXN_LO +: TXN_BITS];
+  assign mshr_partition = l2_header_q[H_PART_LO +: 3];
+  assign mshr_poison = l2_uncorrectable_q;
 
-  assign commit = pass & (l1_read_q | l1_writeback_q);
-  assign tag_uncorrectable = l1_valid_q & uses_tags_l1 & uncorrectable_any;
-  assign tag_uncorrectable_set = l1_set;
+  assign commit = pass & (l2_read_q | l2_writeback_q);
+  assign tag_uncorrectable = l2_valid_q & uses_tags_l2 & l2_uncorrectable_q;
+  assign tag_uncorrectable_set = l2_set;
   assign fill_dropped = fill_drop;
 
   // the queue head waits for the MSHR it could not join
@@ -405,9 +431,9 @@ module issue
     if (!rst_n) begin
       wait_q <= 1'b0;
       wait_index_q <= '0;
-    end else if (l1_valid_q && mshr_conflict) begin
+    end else if (l2_valid_q && mshr_conflict) begin
       wait_q <= 1'b1;
-      wait_index_q <= match_index;
+      wait_index_q <= l2_index_q;
     end else if (!wait_block) begin
       wait_q <= 1'b0;
     end
@@ -417,34 +443,43 @@ module issue
   logic [3:0] rsp_take;
   logic [3:0] rsp_give;
   logic       miss_take;
-  logic       miss_give_l1;
+  logic [1:0] miss_give_l2;
   logic       miss_give_l3;
   logic       mshr_take;
-  logic       mshr_give;
+  logic [1:0] mshr_give;
   logic [3:0] rsp_give_q;
-  logic       miss_give_q;
-  logic       mshr_give_q;
+  logic [1:0] miss_give_q;
+  logic [1:0] mshr_give_q;
+  logic       l1_killed;
+  logic       l2_miss_back;
+  logic       l1_miss_back;
+  logic       miss_back;
 
-  // returns decided at L1 are counted a cycle later, which only delays them
+  // a cancel at L2 also drops the L1 operation, which gives back what it took at L0
+  assign l1_killed = cancel & l1_valid_q;
 
+  // returns decided at L2 are counted a cycle later, which only delays them
   assign rsp_take = (issue_valid && !cancel) ? (go[1] ? 4'd4 : 4'd1) : 4'd0;
   always_comb begin
     rsp_give = 4'd0;
     if (cancel) begin
-      rsp_give = l1_fill_q ? 4'd4 : 4'd1;
-    end else if (pass && l1_fill_q) begin
-      rsp_give = fill_ok ? 4'd4 - {1'b0, fill_count} : 4'd4;
+      rsp_give = (l2_fill_q ? 4'd4 : 4'd1) + (l1_killed ? (l1_fill_q ? 4'd4 : 4'd1) : 4'd0);
+    end else if (pass && l2_fill_q) begin
+      rsp_give = l2_fill_ok_q ? 4'd4 - {1'b0, mshr_count} : 4'd4;
     end else if (read_join || read_allocate) begin
       rsp_give = 4'd1;
     end
   end
 
   assign miss_take = issue_valid & ~cancel & (go[1] | candidate_read[0] | candidate_writeback[0]);
-  assign miss_give_l1 = (cancel & (l1_read_q | l1_writeback_q | l1_fill_q)) | read_hit | read_join | writeback_hit | fill_drop;
+  assign l2_miss_back = cancel & (l2_read_q | l2_writeback_q | l2_fill_q);
+  assign l1_miss_back = l1_killed & (l1_read_q | l1_writeback_q | l1_fill_q);
+  assign miss_back = read_hit | read_join | writeback_hit | fill_drop;
+  assign miss_give_l2 = 2'(l2_miss_back) + 2'(l1_miss_back) + 2'(miss_back);
   assign miss_give_l3 = l3_valid_q & (l3_writeback_allocate_q | l3_fill_q) & ~l3_victim_dirty;
 
   assign mshr_take = issue_valid & ~cancel & ~go[1] & candidate_read[0];
-  assign mshr_give = (cancel & l1_read_q) | read_hit | read_join;
+  assign mshr_give = 2'(cancel & l2_read_q) + 2'(l1_killed & l1_read_q) + 2'(read_hit | read_join);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -452,11 +487,11 @@ module issue
       miss_available_q <= 3'(MISS_SLOTS);
       mshr_available_q <= 5'(MSHRS);
       rsp_give_q <= '0;
-      miss_give_q <= 1'b0;
-      mshr_give_q <= 1'b0;
+      miss_give_q <= '0;
+      mshr_give_q <= '0;
     end else begin
       rsp_give_q <= rsp_give;
-      miss_give_q <= miss_give_l1;
+      miss_give_q <= miss_give_l2;
       mshr_give_q <= mshr_give;
       rsp_available_q <= rsp_available_q - rsp_take + rsp_give_q + 4'(rsp_freed);
       miss_available_q <= miss_available_q - 3'(miss_take) + 3'(miss_give_q) + 3'(miss_give_l3) + 3'(miss_freed);
@@ -473,14 +508,29 @@ module issue
       l3_valid_q <= 1'b0;
       l4_write_q <= 1'b0;
       l4_victim_q <= 1'b0;
+      l4_read_hit_q <= 1'b0;
+      l4_merge_q <= 1'b0;
+      l5_victim_q <= 1'b0;
+      l4_forward_q <= 1'b0;
+      l5_forward_q <= 1'b0;
     end else begin
       l1_valid_q <= issue_valid & ~cancel;
-      l2_valid_q <= move;
+      l2_valid_q <= l1_move;
       l2_rank_q <= rank_load;
-      l3_valid_q <= l2_valid_q;
+      l3_valid_q <= move;
       l4_write_q <= l3_valid_q & (l3_writeback_hit_q | l3_writeback_allocate_q | l3_fill_q);
       l4_victim_q <= l3_read;
+      l4_read_hit_q <= l3_valid_q & l3_read_hit_q;
+      l4_merge_q <= l3_valid_q & l3_merge;
+      l5_victim_q <= l4_victim_q;
+      l4_forward_q <= l3_valid_q & l3_writeback_forward_q;
+      l5_forward_q <= l4_forward_q;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    l4_forward_poison_q <= miss_push_poison;
+    l5_forward_poison_q <= l4_forward_poison_q;
   end
 
   // L1 operation
@@ -493,72 +543,71 @@ module issue
       l1_config_read_q <= ~go[1] & (opcode[0] == OP_CONFIG_READ);
       l1_error_q <= ~go[1] & ~(opcode[0] inside {OP_READ, OP_WRITEBACK, OP_CONFIG_WRITE, OP_CONFIG_READ});
       l1_fill_q <= go[1];
+      l1_full_q <= first_full;
       l1_header_q <= go[1] ? first_header[1] : first_header[0];
     end
   end
 
-  // L2 operation
+  // L2 operation and its lookup results
   always_ff @(posedge clk) begin
-    if (move) begin
-      l2_read_hit_q <= read_hit;
-      l2_read_allocate_q <= read_allocate;
-      l2_writeback_q <= pass & l1_writeback_q;
-      l2_writeback_hit_q <= writeback_hit;
-      l2_writeback_full_q <= writeback_full;
-      l2_writeback_allocate_q <= writeback_allocate;
-      l2_writeback_forward_q <= writeback_forward;
-      l2_fill_q <= fill_go;
-      l2_config_write_q <= pass & l1_config_write_q;
-      l2_config_read_q <= pass & l1_config_read_q;
-      l2_error_q <= pass & l1_error_q;
-      l2_correction_q <= ~pass;
+    if (l1_valid_q) begin
+      l2_class_q <= l1_class_q;
+      l2_class_n_q <= ~l1_class_q;
+      l2_read_q <= l1_read_q;
+      l2_writeback_q <= l1_writeback_q;
+      l2_config_write_q <= l1_config_write_q;
+      l2_config_read_q <= l1_config_read_q;
+      l2_error_q <= l1_error_q;
+      l2_fill_q <= l1_fill_q;
+      l2_fill_ok_q <= l1_fill_ok;
+      l2_full_q <= l1_full_q;
+      l2_hit_q <= hit_any;
+      l2_correctable_q <= correctable_any;
+      l2_uncorrectable_q <= uncorrectable_any;
+      l2_match_q <= match_any;
+      l2_index_q <= l1_fill_q ? fill_index : match_index;
       l2_header_q <= l1_header_q;
       l2_way_q <= hit_way;
-      l2_mshr_q <= read_allocate ? free_index : fill_index;
-      l2_poison_q <= uncorrectable_any;
-      l2_partition_q <= fill_ok ? fill_partition : l1_header_q[H_PART_LO +: 3];
-      l2_value_q <= head_data[0][31:0];
+      l2_partition_q <= l1_fill_q ? fill_partition : l1_header_q[H_PART_LO +: 3];
     end
   end
 
   // L2
   assign l2_rank_valid = l2_rank_q;
-  assign l2_set = l2_header_q[H_ADDR_LO+6 +: SET_BITS];
-  assign l2_tag = l2_header_q[H_ADDR_LO+19 +: TAG_BITS];
-  assign l2_tag_write = l2_writer;
-  assign l2_correction = l2_correction_q;
-  assign l2_mark_dirty = l2_writeback_hit_q;
-  assign l2_allocate = l2_valid_q & (l2_writeback_allocate_q | l2_fill_q);
-  assign l2_new_dirty = l2_writeback_hit_q | l2_writeback_allocate_q;
-  assign l2_promote = l2_read_hit_q | l2_writeback_hit_q;
-  assign l2_insert = l2_writeback_allocate_q | l2_fill_q;
+  assign l2_tag_write = writeback_hit | writeback_allocate | fill_go | correction;
+  assign l2_correction = correction;
+  assign l2_mark_dirty = writeback_hit;
+  assign l2_allocate = writeback_allocate | fill_go;
+  assign l2_new_dirty = writeback_hit | writeback_allocate;
+  assign l2_promote = read_hit | writeback_hit;
+  assign l2_insert = writeback_allocate | fill_go;
   assign l2_partition = l2_partition_q;
-  assign l2_read = l2_valid_q & (l2_read_hit_q | (l2_writeback_hit_q & ~l2_writeback_full_q));
+  assign l2_read = read_hit | (writeback_hit & ~l2_full_q);
   assign l2_way = l2_way_q;
 
-  // a configuration write takes effect for every operation behind it
-  assign config_write = l2_valid_q & l2_config_write_q;
+  // a configuration write takes effect for every operation behind it; its flit is the class-0 head
+  assign config_write = pass & l2_config_write_q;
   assign config_offset = l2_header_q[H_ADDR_LO+2 +: 10];
-  assign config_write_data = l2_value_q;
+  assign config_write_data = head_data[0][31:0];
 
   always_ff @(posedge clk) begin
     if (l2_valid_q) begin
-      l3_read_hit_q <= l2_read_hit_q;
-      l3_read_allocate_q <= l2_read_allocate_q;
-      l3_writeback_q <= l2_writeback_q;
-      l3_writeback_hit_q <= l2_writeback_hit_q;
-      l3_writeback_full_q <= l2_writeback_full_q;
-      l3_writeback_allocate_q <= l2_writeback_allocate_q;
-      l3_writeback_forward_q <= l2_writeback_forward_q;
-      l3_fill_q <= l2_fill_q;
-      l3_config_write_q <= l2_config_write_q;
-      l3_config_read_q <= l2_config_read_q;
-      l3_error_q <= l2_error_q;
-      l3_correction_q <= l2_correction_q;
+      l3_read_hit_q <= read_hit;
+      l3_read_allocate_q <= read_allocate;
+      l3_writeback_q <= pass & l2_writeback_q;
+      l3_writeback_hit_q <= writeback_hit;
+      l3_writeback_full_q <= l2_full_q;
+      l3_writeback_allocate_q <= writeback_allocate;
+      l3_writeback_forward_q <= writeback_forward;
+      l3_fill_q <= fill_go;
+      l3_config_write_q <= pass & l2_config_write_q;
+      l3_config_read_q <= pass & l2_config_read_q;
+      l3_error_q <= pass & l2_error_q;
+      l3_correction_q <= correction;
       l3_header_q <= l2_header_q;
       l3_way_q <= l2_way_q;
-      l3_mshr_q <= l2_mshr_q;
-      l3_poison_q <= l2_poison_q;
+      l3_mshr_q <= read_allocate ? free_index : l2_index_q;
+      l3_poison_q <= l2_uncorrectable_q;
       l3_value_q <= l2_config_read_q ? config_read_data : 32'd0;
     end
   end
@@ -572,18 +621,17 @@ module issue
   assign l3_address = l3_header_q[H_ADDR_LO +: ADDR_BITS];
   assign l3_line_address = {l3_address[ADDR_BITS-1:6], 6'b000000};
   assign l3_set = l3_address[6 +: SET_BITS];
-  assign beat_uncorrectable = {|word_uncorrectable[WORDS-1:BEAT_WORDS], |word_uncorrectable[BEAT_WORDS-1:0]};
 
   assign victim_writeback = l3_valid_q & (l3_writeback_allocate_q | l3_fill_q) & l3_victim_dirty;
   assign l3_read = victim_writeback;
-  assign l3_line_load = l3_valid_q & (l3_writeback_hit_q | l3_writeback_allocate_q | l3_fill_q);
+  assign l3_line_load = l3_valid_q & (l3_writeback_q | l3_fill_q);
   assign l3_merge = l3_writeback_hit_q & ~l3_writeback_full_q;
   assign l3_poison_all = l3_fill_q & target_poison;
 
   assign mshr_retire = l3_valid_q & l3_fill_q;
   assign mshr_retire_index = l3_mshr_q;
 
-  // responses
+  // responses, pushed at L4 from the response queue's own register
   assign rsp_push = l3_valid_q & (l3_read_hit_q | l3_writeback_q | l3_config_write_q | l3_config_read_q | l3_error_q | l3_fill_q);
   assign rsp_push_count = l3_fill_q ? target_count : 3'd1;
   assign rsp_push_line = l3_read_hit_q | l3_fill_q;
@@ -608,14 +656,14 @@ module issue
     assign rsp_push_partition[t] = l3_fill_q ? target_partition[t] : l3_header_q[H_PART_LO +: 3];
   end
 
-  assign rsp_push_poison = l3_fill_q ? (write_poison | {2{target_poison}}) : (l3_read_hit_q ? beat_uncorrectable : 2'b00);
-  assign rsp_push_source = l3_read_hit_q ? SOURCE_LINE : (l3_fill_q ? SOURCE_FILL : SOURCE_VALUE);
+  assign rsp_push_poison = l3_fill_q ? (write_poison | {2{target_poison}}) : 2'b00;
+  assign rsp_push_from_line = l3_read_hit_q;
+  assign rsp_push_from_fill = l3_fill_q;
   assign rsp_push_value = l3_value_q;
 
   // misses, forwarded writes and victims, in operation order
   assign miss_push = (l3_valid_q & (l3_read_allocate_q | l3_writeback_forward_q)) | victim_writeback;
   assign miss_push_two = ~l3_read_allocate_q;
-  assign miss_push_with_data = l3_writeback_forward_q;
   assign miss_push_full_be = ~l3_writeback_forward_q;
   assign miss_push_poison = write_poison | {2{l3_poison_q}};
 
@@ -645,14 +693,19 @@ module issue
     end
   end
 
-  // L4
+  // L4: line write, the hit's response from the line register
+  assign beat_uncorrectable = {|word_uncorrectable[WORDS-1:BEAT_WORDS], |word_uncorrectable[BEAT_WORDS-1:0]};
+
   assign l4_write = l4_write_q;
   assign l4_set = l4_set_q;
   assign l4_way = l4_way_q;
-  assign miss_complete = l4_victim_q;
-  assign miss_complete_poison = beat_uncorrectable;
 
-  assign data_uncorrectable = ((l3_valid_q & (l3_read_hit_q | l3_merge)) | l4_victim_q) & (|word_uncorrectable);
+  // L5: the victim from the line register, or the forwarded write from the write line register, completes its
+  // miss-queue entry
+  assign miss_complete = l5_victim_q | l5_forward_q;
+  assign miss_complete_poison = l5_victim_q ? beat_uncorrectable : l5_forward_poison_q;
+
+  assign data_uncorrectable = (l4_read_hit_q | l4_merge_q | l5_victim_q) & (|word_uncorrectable);
 
   // reservation bounds
   always_ff @(posedge clk) begin

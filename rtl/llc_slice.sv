@@ -1,5 +1,5 @@
 module llc_slice #(
-  parameter int PARTITIONS = 8,
+  parameter int PARTITIONS = 4,
   parameter int RSP_CREDITS = 8,
   parameter int MISS_CREDITS = 8
 ) (
@@ -41,6 +41,7 @@ module llc_slice #(
 
   // reset synchronizer and distribution
   logic sync_rst_n;
+  logic south_rst_n;
   logic reset_stage1_q;
   logic reset_stage2_q;
   logic reset_n;
@@ -51,6 +52,7 @@ module llc_slice #(
   logic [1:0]             first_valid;
   logic [1:0]             second_valid;
   logic [HEADER_BITS-1:0] first_header [2];
+  logic                   first_full;
   logic                   issue_valid;
   logic                   issue_class;
   logic                   issue_two;
@@ -58,7 +60,7 @@ module llc_slice #(
   logic                   pop_class;
   logic                   pop_two;
   logic                   cancel;
-  logic                   head_class;
+  logic [1:0]             head_class;
   logic [HEADER_BITS-1:0] head_header [2];
   logic [DATA_BITS-1:0]   head_data [2];
   logic [BE_BITS-1:0]     head_be [2];
@@ -95,10 +97,12 @@ module llc_slice #(
   // MSHRs
   logic                   match_any;
   logic [3:0]             match_index;
-  logic                   match_full;
   logic                   fill_waiting;
-  logic [2:0]             fill_count;
   logic [2:0]             fill_partition;
+  logic                   mshr_pending;
+  logic [TAG_BITS+SET_BITS-1:0] l2_line;
+  logic [3:0]             l2_mshr_index;
+  logic [2:0]             mshr_count;
   logic [3:0]             free_index;
   logic [MSHRS-1:0]       mshr_busy;
   logic [3:0]             fill_index;
@@ -146,9 +150,10 @@ module llc_slice #(
   logic [WAY_BITS-1:0]    l4_way;
   logic [WORDS*WORD_BITS-1:0] decoded;
   logic [WORDS-1:0]       word_uncorrectable;
-  logic [2*DATA_BITS-1:0] write_data;
   logic [2*BE_BITS-1:0]   write_be;
   logic [1:0]             write_poison;
+  logic [2*DATA_BITS-1:0] write_line;
+  logic [1:0]             line_poison;
   logic [1:0]             head_poison;
 
   // configuration and monitors
@@ -181,9 +186,9 @@ module llc_slice #(
   logic [TXN_BITS-1:0]    rsp_push_txn [MSHR_TARGETS];
   logic [2:0]             rsp_push_partition [MSHR_TARGETS];
   logic [1:0]             rsp_push_poison;
-  logic [1:0]             rsp_push_source;
+  logic                   rsp_push_from_line;
+  logic                   rsp_push_from_fill;
   logic [31:0]            rsp_push_value;
-  logic [2*DATA_BITS-1:0] rsp_push_data;
   logic                   rsp_freed;
   logic                   rsp_valid_q;
 
@@ -194,7 +199,6 @@ module llc_slice #(
   logic [TXN_BITS-1:0]    miss_push_txn;
   logic [ADDR_BITS-1:0]   miss_push_address;
   logic                   miss_push_two;
-  logic                   miss_push_with_data;
   logic                   miss_push_full_be;
   logic [1:0]             miss_push_poison;
   logic                   miss_complete;
@@ -234,6 +238,7 @@ module llc_slice #(
     .first_valid  (first_valid),
     .second_valid (second_valid),
     .first_header (first_header),
+    .first_full   (first_full),
     .issue_valid  (issue_valid),
     .issue_class  (issue_class),
     .issue_two    (issue_two),
@@ -267,9 +272,9 @@ module llc_slice #(
     .pop_class             (pop_class),
     .pop_two               (pop_two),
     .cancel                (cancel),
+    .first_full            (first_full),
     .head_class            (head_class),
     .head_data             (head_data),
-    .head_be               (head_be),
     .tag_read              (tag_read),
     .rank_read             (rank_read),
     .read_set              (read_set),
@@ -291,13 +296,15 @@ module llc_slice #(
     .write_data_load       (write_data_load),
     .match_any             (match_any),
     .match_index           (match_index),
-    .match_full            (match_full),
     .fill_waiting          (fill_waiting),
-    .fill_count            (fill_count),
     .fill_partition        (fill_partition),
     .free_index            (free_index),
     .mshr_busy             (mshr_busy),
     .fill_index            (fill_index),
+    .mshr_pending          (mshr_pending),
+    .l2_line               (l2_line),
+    .l2_mshr_index         (l2_mshr_index),
+    .mshr_count            (mshr_count),
     .mshr_allocate         (mshr_allocate),
     .mshr_join             (mshr_join),
     .mshr_txn              (mshr_txn),
@@ -352,7 +359,8 @@ module llc_slice #(
     .rsp_push_txn          (rsp_push_txn),
     .rsp_push_partition    (rsp_push_partition),
     .rsp_push_poison       (rsp_push_poison),
-    .rsp_push_source       (rsp_push_source),
+    .rsp_push_from_line    (rsp_push_from_line),
+    .rsp_push_from_fill    (rsp_push_from_fill),
     .rsp_push_value        (rsp_push_value),
     .rsp_freed             (rsp_freed),
     .miss_push             (miss_push),
@@ -361,7 +369,6 @@ module llc_slice #(
     .miss_push_txn         (miss_push_txn),
     .miss_push_address     (miss_push_address),
     .miss_push_two         (miss_push_two),
-    .miss_push_with_data   (miss_push_with_data),
     .miss_push_full_be     (miss_push_full_be),
     .miss_push_poison      (miss_push_poison),
     .miss_complete         (miss_complete),
@@ -449,9 +456,9 @@ module llc_slice #(
     .head_data          (head_data),
     .head_be            (head_be),
     .head_poison        (head_poison),
-    .write_data         (write_data),
     .write_be           (write_be),
     .write_poison       (write_poison),
+    .write_line         (write_line),
     .l2_read            (l2_read),
     .l2_set             (l2_set),
     .l2_way             (l2_way),
@@ -474,13 +481,15 @@ module llc_slice #(
     .rst_n            (reset_n),
     .scan_en          (scan_en),
     .l1_line          ({l1_tag, l1_set}),
+    .pending          (mshr_pending),
     .match_any        (match_any),
     .match_index      (match_index),
-    .match_full       (match_full),
     .fill_index       (fill_index),
     .fill_waiting     (fill_waiting),
-    .fill_count       (fill_count),
     .fill_partition   (fill_partition),
+    .l2_line          (l2_line),
+    .l2_index         (l2_mshr_index),
+    .l2_count         (mshr_count),
     .allocate         (mshr_allocate),
     .join_target      (mshr_join),
     .txn              (mshr_txn),
@@ -496,14 +505,8 @@ module llc_slice #(
     .busy             (mshr_busy)
   );
 
-  // response line: decoded, fill data or a register value
-  always_comb begin
-    case (rsp_push_source)
-      2'd0: rsp_push_data = decoded;
-      2'd1: rsp_push_data = write_data;
-      default: rsp_push_data = {{(2*DATA_BITS-32){1'b0}}, rsp_push_value};
-    endcase
-  end
+  // poison of each beat of the line register
+  assign line_poison = {|word_uncorrectable[WORDS-1:BEAT_WORDS], |word_uncorrectable[BEAT_WORDS-1:0]};
 
   rsp_queue #(
     .CREDITS (RSP_CREDITS),
@@ -519,8 +522,13 @@ module llc_slice #(
     .push_address   (rsp_push_address),
     .push_txn       (rsp_push_txn),
     .push_partition (rsp_push_partition),
-    .push_data      (rsp_push_data),
     .push_poison    (rsp_push_poison),
+    .push_from_line (rsp_push_from_line),
+    .push_from_fill (rsp_push_from_fill),
+    .push_value     (rsp_push_value),
+    .line_data      (decoded),
+    .line_poison    (line_poison),
+    .fill_data      (write_line),
     .valid          (rsp_valid_q),
     .header         (rsp_header),
     .data           (rsp_data),
@@ -541,12 +549,11 @@ module llc_slice #(
     .push_txn        (miss_push_txn),
     .push_address    (miss_push_address),
     .push_two        (miss_push_two),
-    .push_with_data  (miss_push_with_data),
-    .push_data       (write_data),
     .push_be         (miss_push_full_be ? '1 : write_be),
     .push_poison     (miss_push_poison),
     .complete_valid  (miss_complete),
-    .complete_data   (decoded),
+    .victim_data     (decoded),
+    .write_data      (write_line),
     .complete_poison (miss_complete_poison),
     .valid           (miss_valid_q),
     .header          (miss_header),
@@ -615,10 +622,16 @@ module llc_slice #(
     .counters              (counters)
   );
 
-  // outputs drop as soon as rst_n falls
+  // outputs drop as soon as rst_n falls; the south outputs take their own synchronizer beside them
+  reset_sync u_south_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sync_rst_n (south_rst_n)
+  );
+
   assign in_credit = credit & {2{sync_rst_n}};
-  assign rsp_valid = rsp_valid_q & sync_rst_n;
-  assign miss_valid = miss_valid_q & sync_rst_n;
+  assign rsp_valid = rsp_valid_q & south_rst_n;
+  assign miss_valid = miss_valid_q & south_rst_n;
 
   // chains are stitched in the layout
   assign scan_out = '0;

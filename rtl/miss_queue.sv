@@ -8,19 +8,18 @@ module miss_queue
   input  logic                   rst_n,
   input  logic                   scan_en,
 
-  // L3 push, with a victim's data at L4
+  // L3 push, with the data of a victim or a forwarded write at L5
   input  logic                   push_valid,
   input  logic [3:0]             push_opcode,
   input  logic [2:0]             push_partition,
   input  logic [TXN_BITS-1:0]    push_txn,
   input  logic [ADDR_BITS-1:0]   push_address,
   input  logic                   push_two,
-  input  logic                   push_with_data,
-  input  logic [2*DATA_BITS-1:0] push_data,
   input  logic [2*BE_BITS-1:0]   push_be,
   input  logic [1:0]             push_poison,
   input  logic                   complete_valid,
-  input  logic [2*DATA_BITS-1:0] complete_data,
+  input  logic [2*DATA_BITS-1:0] victim_data,
+  input  logic [2*DATA_BITS-1:0] write_data,
   input  logic [1:0]             complete_poison,
 
   // miss channel
@@ -30,7 +29,7 @@ module miss_queue
   output logic [BE_BITS-1:0]     be,
   input  logic                   credit_return,
 
-  // one entry freed
+  // one entry freed, a cycle after it was sent
   output logic                   freed
 );
 
@@ -54,6 +53,10 @@ module miss_queue
   logic [POINTER_BITS-1:0] count;
   logic [INDEX_BITS-1:0]   head_index;
   logic [INDEX_BITS-1:0]   victim_index_q;
+  logic [INDEX_BITS-1:0]   complete_index_q;
+  logic                    push_victim_q;
+  logic                    complete_victim_q;
+  logic [2*DATA_BITS-1:0]  complete_data;
   logic                    second_q;
   logic                    credit_return_q;
   logic [4:0]              credit_q;
@@ -61,19 +64,27 @@ module miss_queue
   logic                    send;
   logic                    pop;
   logic                    valid_q;
+  logic                    freed_q;
+  logic                    out_clk;
   logic [HEADER_BITS-1:0]  header_q;
   logic [DATA_BITS-1:0]    data_out_q;
   logic [BE_BITS-1:0]      be_out_q;
   logic                    beat;
+  logic [HEADER_BITS-1:0]  header_next;
+  logic [DATA_BITS-1:0]    data_next;
+  logic [BE_BITS-1:0]      be_next;
+
+  // a victim completes from the line register, a forwarded write from the write line register
+  assign complete_data = complete_victim_q ? victim_data : write_data;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic header_clk;
     logic data_clk;
     logic header_write;
-    logic data_write;
+    logic complete_write;
 
     assign header_write = push_valid & (tail_q[INDEX_BITS-1:0] == INDEX_BITS'(e));
-    assign data_write = (header_write & push_with_data) | (complete_valid & (victim_index_q == INDEX_BITS'(e)));
+    assign complete_write = complete_valid & (complete_index_q == INDEX_BITS'(e));
 
     clock_gate u_header_gate (
       .clk         (clk),
@@ -84,7 +95,7 @@ module miss_queue
 
     clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (data_write),
+      .enable      (complete_write),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
@@ -108,8 +119,15 @@ module miss_queue
     end
 
     always_ff @(posedge data_clk) begin
-      entry_data_q <= complete_valid ? complete_data : push_data;
-      entry_poison_q <= complete_valid ? complete_poison : push_poison;
+      entry_data_q <= complete_data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (header_write) begin
+        entry_poison_q <= push_poison;
+      end else if (complete_write) begin
+        entry_poison_q <= complete_poison;
+      end
     end
 
     assign opcode_q[e] = entry_opcode_q;
@@ -125,8 +143,8 @@ module miss_queue
       if (!rst_n) begin
         complete_q[e] <= 1'b0;
       end else if (header_write) begin
-        complete_q[e] <= ~push_two | push_with_data;
-      end else if (complete_valid && victim_index_q == INDEX_BITS'(e)) begin
+        complete_q[e] <= ~push_two;
+      end else if (complete_write) begin
         complete_q[e] <= 1'b1;
       end
     end
@@ -145,46 +163,66 @@ module miss_queue
       tail_q <= '0;
       head_q <= '0;
       victim_index_q <= '0;
+      complete_index_q <= '0;
+      push_victim_q <= 1'b0;
+      complete_victim_q <= 1'b0;
       second_q <= 1'b0;
       credit_return_q <= 1'b0;
       credit_q <= 5'(CREDITS);
       valid_q <= 1'b0;
+      freed_q <= 1'b0;
     end else begin
       if (push_valid) begin
         tail_q <= tail_q + 1'b1;
         victim_index_q <= tail_q[INDEX_BITS-1:0];
+        push_victim_q <= push_opcode == MISS_WRITEBACK;
       end
       if (pop) begin
         head_q <= head_q + 1'b1;
       end
+
+      // the data of a two-flit entry arrives two cycles after its push
+      complete_index_q <= victim_index_q;
+      complete_victim_q <= push_victim_q;
       second_q <= send_first & two_q[head_index];
       credit_return_q <= credit_return;
       credit_q <= credit_q + 5'(credit_return_q) - 5'(send);
       valid_q <= send;
+      freed_q <= pop;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      header_q <= {address_q[head_index], txn_q[head_index], 3'b000, two_q[head_index] & poison_q[head_index][beat], beat, partition_q[head_index], opcode_q[head_index]};
-      data_out_q <= two_q[head_index] ? (beat ? data_q[head_index][DATA_BITS +: DATA_BITS] : data_q[head_index][0 +: DATA_BITS]) : '0;
-      be_out_q <= two_q[head_index] ? (beat ? be_q[head_index][BE_BITS +: BE_BITS] : be_q[head_index][0 +: BE_BITS]) : '0;
-    end
+  // output flops behind a clock gate; a read carries no data
+  assign header_next = {address_q[head_index], txn_q[head_index], 3'b000, two_q[head_index] & poison_q[head_index][beat], beat, partition_q[head_index], opcode_q[head_index]};
+  assign data_next = two_q[head_index] ? (beat ? data_q[head_index][DATA_BITS +: DATA_BITS] : data_q[head_index][0 +: DATA_BITS]) : '0;
+  assign be_next = two_q[head_index] ? (beat ? be_q[head_index][BE_BITS +: BE_BITS] : be_q[head_index][0 +: BE_BITS]) : '0;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    header_q <= header_next;
+    data_out_q <= data_next;
+    be_out_q <= be_next;
   end
 
   assign valid = valid_q;
   assign header = header_q;
   assign data = data_out_q;
   assign be = be_out_q;
-  assign freed = pop;
+  assign freed = freed_q;
 
   // bounds
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!push_valid || count < POINTER_BITS'(DEPTH))
         else $error("miss queue overflow");
-      assert (!(complete_valid && push_valid && push_with_data))
-        else $error("miss queue data written twice in one cycle");
+      assert (!(complete_valid && push_valid && complete_index_q == tail_q[INDEX_BITS-1:0]))
+        else $error("miss queue entry written twice in one cycle");
       assert (credit_q <= 5'(CREDITS))
         else $error("miss credits above the receiver depth");
     end

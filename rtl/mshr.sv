@@ -5,19 +5,21 @@ module mshr
   input  logic                        rst_n,
   input  logic                        scan_en,
 
-  // L1 match
+  // L1 match, with the read at L2 that may allocate standing in as a new entry
   input  logic [TAG_BITS+SET_BITS-1:0] l1_line,
+  input  logic                        pending,
   output logic                        match_any,
   output logic [3:0]                  match_index,
-  output logic                        match_full,
 
   // L1 fill lookup
   input  logic [3:0]                  fill_index,
   output logic                        fill_waiting,
-  output logic [2:0]                  fill_count,
   output logic [2:0]                  fill_partition,
 
-  // L1 allocate or join
+  // L2 target count, allocate or join
+  input  logic [TAG_BITS+SET_BITS-1:0] l2_line,
+  input  logic [3:0]                  l2_index,
+  output logic [2:0]                  l2_count,
   input  logic                        allocate,
   input  logic                        join_target,
   input  logic [TXN_BITS-1:0]         txn,
@@ -45,34 +47,34 @@ module mshr
   logic [TXN_BITS-1:0]        txn_q [MSHRS][MSHR_TARGETS];
   logic [2:0]                 partition_q [MSHRS][MSHR_TARGETS];
   logic [MSHRS-1:0]           match;
-  logic [MSHRS-1:0]           full;
+  logic                       pending_match;
+  logic [3:0]                 table_index;
 
   // match at L1
   for (genvar m = 0; m < MSHRS; m++) begin : g_match
     assign match[m] = valid_q[m] & (line_q[m] == l1_line);
   end
 
-  assign match_any = |match;
-
   always_comb begin
-    match_index = '0;
+    table_index = '0;
     for (int m = 0; m < MSHRS; m++) begin
       if (match[m]) begin
-        match_index = match_index | 4'(m);
+        table_index = table_index | 4'(m);
       end
     end
   end
 
-  for (genvar m = 0; m < MSHRS; m++) begin : g_full
-    assign full[m] = count_q[m] == 3'(MSHR_TARGETS);
-  end
-
-  assign match_full = |(match & full);
+  // an entry allocated at L2 in this cycle is visible to the next lookup
+  assign pending_match = pending & (l2_line == l1_line);
+  assign match_any = (|match) | pending_match;
+  assign match_index = pending_match ? free_index : table_index;
 
   // fill lookup
   assign fill_waiting = valid_q[fill_index] & (line_q[fill_index] == l1_line);
-  assign fill_count = count_q[fill_index];
   assign fill_partition = partition_q[fill_index][0];
+
+  // target count at L2, with every older join already written
+  assign l2_count = count_q[l2_index];
 
   // lowest free entry
   always_comb begin
@@ -91,7 +93,7 @@ module mshr
     logic entry_join;
 
     assign entry_allocate = allocate & (free_index == 4'(m));
-    assign entry_join = join_target & (match_index == 4'(m));
+    assign entry_join = join_target & (l2_index == 4'(m));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -121,7 +123,7 @@ module mshr
 
     always_ff @(posedge entry_clk) begin
       if (entry_allocate) begin
-        entry_line_q <= l1_line;
+        entry_line_q <= l2_line;
         entry_poison_q <= poison;
       end
       for (int t = 0; t < MSHR_TARGETS; t++) begin
@@ -158,13 +160,15 @@ module mshr
             else $error("two MSHRs hold one line");
         end
       end
-      assert (!(allocate && match_any))
-        else $error("MSHR allocated for a line that has one");
+      for (int m = 0; m < MSHRS; m++) begin
+        assert (!(allocate && valid_q[m] && line_q[m] == l2_line))
+          else $error("MSHR allocated for a line that has one");
+      end
       assert (!(allocate && valid_q == '1))
         else $error("MSHR allocated with none free");
-      assert (!(join_target && retire && match_index == retire_index))
+      assert (!(join_target && retire && l2_index == retire_index))
         else $error("MSHR joined while it retires");
-      assert (!(join_target && match_full))
+      assert (!(join_target && l2_count == 3'(MSHR_TARGETS)))
         else $error("MSHR joined beyond its targets");
     end
   end

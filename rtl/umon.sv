@@ -38,7 +38,6 @@ module umon #(
 
   // L1
   logic [SHADOWS-1:0]       stage1_shadow;
-  logic                     stage1_read;
   logic [2:0]               stage1_partition;
   logic [5:0]               stage1_row;
   logic [10:0]              stage1_tag;
@@ -56,8 +55,8 @@ module umon #(
 
   // L2
   logic [SHADOWS-1:0]       stage2_shadow;
+  logic                     stage2_hit;
   logic                     stage2_commit;
-  logic                     stage2_count;
   logic [5:0]               stage2_row;
   logic [255:0]             stage2_data;
   logic [INDEX_BITS-1:0]    stage2_index;
@@ -72,7 +71,6 @@ module umon #(
   assign sample = lookup_valid & count_enable & ~clear & (lookup_set[2:0] == sample_offset);
   assign lookup_row = {lookup_partition[1:0], lookup_set[6:3]};
   assign clear_write = clear & ~clear_index[6];
-  assign stage1_read = |stage1_shadow;
 
   // macro ports
   for (genvar s = 0; s < SHADOWS; s++) begin : g_shadow
@@ -155,20 +153,19 @@ module umon #(
     end
   end
 
-  // L1 to L2
+  // L1 to L2; the operation commits at L2
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage2_shadow <= '0;
-      stage2_commit <= 1'b0;
-      stage2_count <= 1'b0;
     end else begin
       stage2_shadow <= stage1_shadow;
-      stage2_commit <= stage1_read & commit;
-      stage2_count <= stage1_read & commit & hit;
     end
   end
 
+  assign stage2_commit = (|stage2_shadow) & commit;
+
   always_ff @(posedge clk) begin
+    stage2_hit <= hit;
     stage2_row <= stage1_row;
     stage2_data <= next_row;
     stage2_index <= INDEX_BITS'({stage1_partition, hit_position});
@@ -179,7 +176,7 @@ module umon #(
     if (!rst_n) begin
       stage3_count <= 1'b0;
     end else begin
-      stage3_count <= stage2_count & ~halve;
+      stage3_count <= stage2_commit & stage2_hit & ~halve;
     end
   end
 
@@ -206,6 +203,6 @@ module umon #(
   assign counters = counter_q;
 
   // one partition's accesses are at least three cycles apart, so the read of a counter never misses its write
-  assert property (@(posedge clk) disable iff (!rst_n) !(stage2_count && stage3_count && stage2_index == stage3_index));
+  assert property (@(posedge clk) disable iff (!rst_n) !(stage2_commit && stage2_hit && stage3_count && stage2_index == stage3_index));
 
 endmodule

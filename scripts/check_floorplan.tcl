@@ -91,17 +91,19 @@ foreach macro $macros {
     fail "macro [$macro getName] is in orientation [$macro getOrient]"
   }
 }
-foreach {master pattern count} {
-  fakeram7_2048x39 {g_word\\?\[(\d+)\\?\]} 16
-  fakeram7_64x256 {g_bank\\?\[(\d+)\\?\]} 4
-  fakeram7_64x256 {g_shadow\\?\[(\d+)\\?\]} 2
-} {
+# one shadow macro serves four partitions
+set shadows [expr {($::env(CHECK_PARTITIONS) + 3) / 4}]
+foreach {master pattern count} [list \
+  fakeram7_2048x39 {g_word\\?\[(\d+)\\?\]} 16 \
+  fakeram7_64x256 {g_bank\\?\[(\d+)\\?\]} 4 \
+  fakeram7_64x256 {g_shadow\\?\[(\d+)\\?\]} $shadows \
+] {
   set found [pairs $master $pattern]
   if {[dict size $found] != $count} {
     fail "found [dict size $found] of $count $master macros matching $pattern"
     continue
   }
-  for {set left 0} {$left < $count} {incr left 2} {
+  for {set left 0} {$left + 1 < $count} {incr left 2} {
     set west [dict get $found $left]
     set east [dict get $found [expr {$left + 1}]]
     if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {

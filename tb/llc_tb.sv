@@ -5,7 +5,7 @@
 `endif
 
 module llc_tb #(
-  parameter int PARTITIONS = 8
+  parameter int PARTITIONS = 4
 );
 
   import llc_model_pkg::*;

@@ -8,7 +8,7 @@ TB_FILES := tb/llc_fault_pkg.sv tb/llc_model.sv tb/llc_tb.sv
 TB_MODELS := $(wildcard sim/*.sv)
 TB_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TB_FLAGS := --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style
-TB_PARTITIONS := 6 4
+TB_PARTITIONS := 6 8
 TB_PARTITION_RUNS := +test=partitions +test=replacement +test=mshr "+test=random +seed=3"
 
 .PHONY: bench bench-partitions bench-cases
