@@ -34,9 +34,9 @@ runs are named by their test argument. The models are those of the chapter "Prot
        noticed only at L1, where nothing may wait. The line is installed in two ways, and a partial writeback
        behind the read miss is lost.
      - serious
-     - MSHRs are reserved at issue, allocated at L1 and matched by the next lookup. A flit leaves its queue only
-       when its operation passes L1, and an operation that cannot proceed there is cancelled with every younger
-       one and issued again.
+     - MSHRs are reserved at issue and allocated from the registered L1 result at L2, where a bypass lets the
+       next lookup match them. A flit leaves its queue only when its operation passes L2, and an operation that
+       cannot proceed there is cancelled with every younger one and issued again.
      - ``test=mshr``, the protocol model, the pipeline model
    * - R4
      - An uncorrectable data word loses its poison when a partial writeback merges into it, when its line is

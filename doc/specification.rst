@@ -71,8 +71,8 @@ L3    Data read, 16 SEC-DED decoders, line register in the south band
 R     Response beat 0 in the output registers at the south edge, beat 1 a cycle later
 ===== ================================================================================================
 
-Nothing stalls past L0. An operation that cannot proceed at L1 is cancelled with every younger one and issued
-again from its queue. Reads that miss take one of 16 MSHRs, each of which holds up to four read targets.
+Nothing stalls past L0. The results of the L1 lookup are registered, and an operation that cannot proceed is
+cancelled at L2 with every younger one and issued again from its queue. Reads that miss take one of 16 MSHRs, each of which holds up to four read targets.
 
 Replacement
 -----------
@@ -395,8 +395,8 @@ A channel runs at full rate when its credits cover the round trip of one credit.
 channels the round trip is about 5 cycles when the receiver frees each flit in the cycle after it arrives. The
 receiver captures the flit and registers the credit, and the slice captures the credit, updates its counter and
 sends the next flit. The default depths of 8 therefore keep one flit a cycle and leave 3 cycles for a slower
-receiver. On the inbound channel a credit is returned when the operation passes L1. The round trip from capture to
-the capture of the flit that reuses the credit is about 6 cycles, and the queue depth of 8 leaves 2 cycles of
+receiver. On the inbound channel a credit is returned when the operation passes L2. The round trip from capture to
+the capture of the flit that reuses the credit is about 7 cycles, and the queue depth of 8 leaves 1 cycle of
 margin.
 
 ============================= ========= ====================================================================

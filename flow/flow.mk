@@ -11,7 +11,7 @@ PARTITIONS := $(shell sed -n 's/^ *parameter int PARTITIONS = \([0-9]*\).*/\1/p'
 # twin, so flops map to DFFHQN and are swapped for SDFH after the floorplan.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_THREADS) \
