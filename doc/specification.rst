@@ -7,7 +7,7 @@ monitors count each partition's hits by recency position, a greedy allocator tur
 every epoch, and a partition's misses are inserted at its quota position in the recency order.
 
 The slice is implemented flat in ASAP7 at 850 MHz (period 1.176 ns). It holds 22 SRAM macros at the chosen
-``PARTITIONS`` of 4 (23 at 8) and about 92,000 cells at synthesis, against the 50,000 planned (section
+``PARTITIONS`` of 4 (23 at 8) and about 95,000 cells at synthesis, against the 50,000 planned (section
 "Partitions"). Data flows from north to south. Flits arrive from the ring stop at the north edge, and responses and
 misses leave at the south edge, so every hit crosses the data array. The ports, header, opcodes, credits,
 registers, replacement rules, errors, reset and ordering are specified in "Interface of the Nitra-LLC slice" and are

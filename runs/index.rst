@@ -1,0 +1,73 @@
+Runs
+====
+
+Each row is one run of the flow to global placement. Slack is with ideal clocks at the slow corner (SS, 0.63 V,
+100 C), with scan flops, clock gates, 5% derates (10% on the macros) and 35 ps of setup uncertainty. Hold,
+overflow and DRC have no figure until the clock tree and routing exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Source
+     - WNS slow (ps)
+     - TNS slow (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - r01
+     - global placement
+     - RTL of 20:30, flow of ff1f3b2, ``PARTITIONS`` 8
+     - -762.2
+     - -1,792
+     - none
+     - none
+     - none
+     - 110,857
+     - not recorded
+   * - r02
+     - global placement
+     - RTL of 21:10, flow of ff1f3b2, 8
+     - -378.7
+     - -165.5
+     - none
+     - none
+     - none
+     - 97,509
+     - 13,560 um2 cells, 54.30% utilization
+   * - r03
+     - global placement
+     - RTL copy of 22:25, 4
+     - -490.2
+     - -23.9
+     - none
+     - none
+     - none
+     - 92,154
+     - 14,060 um2 cells as scan flops
+   * - r04
+     - global placement
+     - RTL of d056933 less two changes, 8
+     - -335.8
+     - -5.86
+     - none
+     - none
+     - none
+     - 105,556
+     - not recorded
+   * - r05
+     - global placement and checks
+     - commit 1727ca8, 4
+     - -924.7
+     - -62.9
+     - none
+     - none
+     - none
+     - 95,274
+     - 14,800 um2 cells, 54.13% utilization
+
+Records: r01_first_placement.rst, r02_south_band.rst, r03_four_partitions.rst, r04_write_line_register.rst,
+r05_commit_four_partitions.rst.
