@@ -187,7 +187,7 @@ begin
   return fill_ready() & !fill_needs_slots() & !fill_needs_miss_room();
 end;
 
--- queue helpers
+-- queue procedures
 
 procedure push_response(kind: response_t; id: txn_t; data: line_data_t);
 begin

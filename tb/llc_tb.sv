@@ -188,7 +188,7 @@ module llc_tb #(
   // workload window
   int         line_times [$];
 
-  // helpers
+  // common tasks
 
   function automatic void fail(string message);
     if (done) begin

@@ -107,7 +107,7 @@ var
   sent: 0..OPERATIONS;
   finished: boolean;
 
--- helpers
+-- procedures
 
 procedure clear_stage(var s: stage_t);
 begin
