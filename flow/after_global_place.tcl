@@ -1,4 +1,7 @@
-# supplies of the buffers that the timing-driven placer and port buffering added
+# scan chains, stitched now that the flops have their places
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# supplies of the buffers that the timing-driven placer and port buffering added, and of the lockup latches
 global_connect
 
 # timing after global placement at each corner, with the scan flops in

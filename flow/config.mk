@@ -5,8 +5,10 @@ include $(FLOW_DIR)/synth.mk
 
 # timing at slow and fast
 export CORNERS = slow fast
+# the macros have one view; the fast corner reads a copy under its own library name, since a
+# library read twice under one name is not loaded for the second corner (STA-1140)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach memory,$(MEMORIES),$(PROJECT_DIR)/build/libs/$(memory)_fast.lib)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # floorplan
@@ -28,3 +30,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 # routing layers: signals on M2 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# stages after placement
+include $(FLOW_DIR)/layout.mk

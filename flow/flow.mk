@@ -18,7 +18,7 @@ ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 FLOW_RTL := design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-FLOW_SDC := constraints/llc_slice_func.sdc
+FLOW_SDC := flow/flow.sdc constraints/llc_slice_func.sdc
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/die_size.tcl flow/scan_swap.tcl
 
 # a stage is redone when the content of its inputs changes, not their dates: each stage depends on a
@@ -36,7 +36,9 @@ $(eval $(call flow_stamp,macros,flow/floorplan.tcl flow/macro_place.tcl flow/ban
 $(eval $(call flow_stamp,taps,flow/tapcell.tcl,))
 $(eval $(call flow_stamp,grid,flow/pdn.tcl,))
 $(eval $(call flow_stamp,pins,flow/floorplan.tcl flow/pins.tcl,))
-$(eval $(call flow_stamp,place,flow/after_global_place.tcl,))
+$(eval $(call flow_stamp,place,flow/after_global_place.tcl flow/scan_stitch.tcl,))
+$(eval $(call flow_stamp,cts,flow/layout.mk flow/after_clock_tree.tcl $(wildcard flow/clock_tree.tcl flow/macro_clocks.tcl),))
+$(eval $(call flow_stamp,route,flow/layout.mk,))
 .PHONY: FORCE
 FORCE:
 
@@ -52,9 +54,16 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth
 	$(ORFS) synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
 
+# the fast corner's copies of the macro views, each under a library name of its own
+FAST_MACRO_LIBS := $(foreach memory,fakeram7_2048x39 fakeram7_64x256 fakeregfile_128x64,build/libs/$(memory)_fast.lib)
+build/libs/%_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed '1s/^library( *\([A-Za-z0-9_]*\) *)/library(\1_fast)/' $< > $@
+	grep -q '^library($*_fast)' $@
+
 # floorplan; a changed SDC restarts here, read again with the synthesized netlist
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan
-	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan $(FAST_MACRO_LIBS)
+	cp flow/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-2_1_floorplan do-2_floorplan.sdc
 
 $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_STAMPS)/macros
@@ -78,6 +87,31 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_STAMP
 
 $(PLACED_ODB): $(FLOW_RESULTS)/3_3_place_gp.odb
 	cp $< $@
+
+# buffering and legal places
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# clock tree, with setup and hold repair in its post-tree hook
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
+	$(ORFS) do-4_1_cts do-4_cts
+
+# global routing with the flow's repair and antenna rounds, then detailed routing and fill cells
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# metal fill, the final database, netlist, extraction and the GDS
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+.PHONY: layout cts grt route
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+layout: $(FLOW_RESULTS)/6_final.gds
 
 # the flow's own checks, then the sign-off constraint and tap checks
 check-place: $(PLACED_ODB)

@@ -181,6 +181,60 @@ if {$synchronizer != 2} {
   fail "the reset synchronizer has $synchronizer flops, expected 2"
 }
 
+# chains: each scan_out traced back through QN or lockup Q to SI until its scan_in, every scan flop
+# on one chain, lengths within one flop of each other
+set chained 0
+set lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set input_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net [$output getNet]
+  set length 0
+  while {1} {
+    if {$net eq "NULL"} {
+      fail "chain $chain is open"
+      break
+    }
+    if {$net eq $input_net} {
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      fail "chain $chain: net [$net getName] has no driver and is not scan_in\[$chain\]"
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$driver getMTerm] getName] eq "QN"} {
+      incr length
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[string match DLL* $master] && [[$driver getMTerm] getName] eq "Q"} {
+      set net [[$inst findITerm D] getNet]
+    } else {
+      fail "chain $chain passes [$inst getName] ($master)"
+      break
+    }
+    if {$length > $scan} {
+      fail "chain $chain loops"
+      break
+    }
+  }
+  incr chained $length
+  lappend lengths $length
+}
+puts "chains: [join $lengths { }]"
+if {$chained != $scan} {
+  fail "$chained flops on chains, $scan scan flops"
+}
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  fail "chain lengths differ by more than one flop"
+}
+
 # routing layers: signals on M1 to M7, power on M8 and M9
 if {$::env(MAX_ROUTING_LAYER) ne "M7"} {
   fail "signals may reach $::env(MAX_ROUTING_LAYER)"

@@ -1,0 +1,23 @@
+# timing with the tree built: the SDC is read again, so that the port budgets count from the
+# clock arrivals that the tree gives
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# setup and hold at both corners, then legal places for what the repair added
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set report [file join $::env(REPORTS_DIR) 4_cts_timing.rpt]
+file delete $report
+foreach corner $::env(CORNERS) {
+  set setup [sta::worst_slack -corner $corner -max]
+  set hold [sta::worst_slack -corner $corner -min]
+  set total [sta::total_negative_slack -corner $corner -max]
+  puts [format "%s: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" $corner $setup $total $hold]
+  report_checks -corner $corner -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+  report_checks -corner $corner -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+}
+report_clock_skew >> $report

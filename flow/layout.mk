@@ -1,0 +1,16 @@
+# clock tree: the stock repair is skipped, and the post-tree hook reads the SDC again with the
+# tree built, so that the port budgets follow the clock arrivals, then repairs setup and hold
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/after_clock_tree.tcl
+export FLOW_SDC_FILE = $(FLOW_DIR)/flow.sdc
+
+# repair margins in ps; hold keeps a little over the specification's 8 ps of uncertainty for
+# the difference between the flow's extraction and the sign-off's
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# the flow's own metric reports time every stage at both corners; the hooks write the reports used
+export SKIP_REPORT_METRICS = 1
+
+# the register file has no layout, like the other kit macros
+export GDS_ALLOW_EMPTY = fake.*
