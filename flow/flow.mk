@@ -48,12 +48,6 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(PLACED_ODB)
 
-# synthesis
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth
-	$(ORFS) clean_synth
-	$(ORFS) synth
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
-
 # the fast corner's copies of the macro views, each under a library name of its own
 FAST_MACRO_LIBS := $(foreach memory,fakeram7_2048x39 fakeram7_64x256 fakeregfile_128x64,build/libs/$(memory)_fast.lib)
 build/libs/%_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
@@ -61,8 +55,14 @@ build/libs/%_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	sed '1s/^library( *\([A-Za-z0-9_]*\) *)/library(\1_fast)/' $< > $@
 	grep -q '^library($*_fast)' $@
 
+# synthesis
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth $(FAST_MACRO_LIBS)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+
 # floorplan; a changed SDC restarts here, read again with the synthesized netlist
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan $(FAST_MACRO_LIBS)
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan
 	cp flow/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-2_1_floorplan do-2_floorplan.sdc
 
@@ -106,6 +106,12 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # metal fill, the final database, netlist, extraction and the GDS
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# bump sites for the static drop analysis, written into the sign-off configuration
+.PHONY: power-sources
+power-sources: $(FLOW_RESULTS)/2_floorplan.odb
+	BUMPS_ODB=$< BUMPS_TOML=signoff/power_sources.toml \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/bumps.tcl
 
 .PHONY: layout cts grt route
 cts: $(FLOW_RESULTS)/4_cts.odb
