@@ -282,9 +282,15 @@ Test
 ----
 
 The slice has full scan with 16 chains. Each chain starts at its ``scan_in`` pin on the north edge and ends at its
-``scan_out`` pin on the south edge. Chains are stitched by location from north to south and balanced in length
-(about 810 flops each with 13,000 scan flops, 8.1 us per load at 100 MHz). A lockup latch, transparent while the
-clock is low, is placed wherever a chain passes from one clock branch to another. Macros are not in the chains.
+``scan_out`` pin on the south edge. After global placement the scan flops are sorted from north to south and cut
+into 16 strips of equal count, one chain a strip, so with 19,716 scan flops a chain holds 1,232 or 1,233 flops and
+one load takes 12.3 us at 100 MHz. Inside a strip the flops of one clock branch (the free clock or one clock gate's
+output) follow each other, swept from west to east and back, which keeps the changes of branch few. Where a chain
+does pass from one branch to another, a lockup latch (``DLLx1``, transparent while the clock is low) clocked by the
+launching branch holds the shifted bit through the high phase; the trial placement needed 398 of them. The scan
+flop ``SDFH`` drives only its inverted output, so each flop inverts the chain data. The two flops of the reset
+synchronizer have an asynchronous reset and no scan twin, and are not in the chains, so no chain ends on a
+synchronizer stage. Macros are not in the chains.
 
 ========= ========= =========== ============= ==============================================
 Mode      Period    ``scan_en`` ``scan_mode`` Use
@@ -342,8 +348,23 @@ Power
 Signals use M1 to M7, and M8 and M9 carry power only. Standard-cell rails on M1 are strapped on M5, M6, M7, M8 and
 M9. The M5 straps run over the macros and reach their M4 power pins. Supply is fed at bump sites on M9.
 
+================ =========== ============ ============================================
+Layer            Width (um)  Pitch (um)   Use
+================ =========== ============ ============================================
+M1, M2           0.018       0.54         Rails along every row
+M5               0.12        5.4          Straps over cells and macros, to the M4 macro pins
+M6               0.288       5.4          Straps
+M7               0.544       10.8         Straps
+M8, M9           1.6         21.6         Straps, M9 taking the bumps
+================ =========== ============ ============================================
+
+The tile's bump array is taken as a 50 um grid over the slice with VDD and VSS alternating as a checkerboard, so
+each rail has a bump every 100 um along a row or a column, 27 bumps per rail on the slice's outline. Each bump
+feeds its rail at the nearest point of an M9 strap of that rail; the points are written into the sign-off
+configuration from the floorplan database (``make power-sources``).
+
 Static IR drop must stay at or under 3% of the supply on each rail (VDD drop and VSS rise counted separately). The
-analysis takes 6 mW per data macro, 3 mW per 64x256 macro and 2 mW for the register file, 116 mW in all at 8
+analysis takes 6 mW per data macro, 3 mW per 64x256 macro and 2 mW for the register file, 113 mW in all at 4
 partitions, and the standard cells at the activity of the sustained workload run.
 
 Timing budgets

@@ -18,7 +18,7 @@ module data_array
   input  logic [SET_BITS-1:0]          l2_set,
   input  logic [WAY_BITS-1:0]          l2_way,
 
-  // L3 victim read, write line register and merge terms for the L4 write
+  // L3 victim read, write line and write word registers, merge terms
   input  logic                         l3_read,
   input  logic [SET_BITS-1:0]          l3_set,
   input  logic [WAY_BITS-1:0]          l3_way,
@@ -46,16 +46,18 @@ module data_array
   logic                        write_line_clk;
   logic [2*DATA_BITS-1:0]      write_line_q;
 
-  // line register and the merge terms of the L4 write
+  // line register
   logic                        line_load_q;
   logic                        line_clk;
   logic [WORDS*WORD_BITS-1:0]  line_next;
   logic [WORDS-1:0]            uncorrectable_next;
   logic [WORDS*WORD_BITS-1:0]  line_q;
   logic [WORDS-1:0]            line_uncorrectable_q;
-  logic [WORDS*4-1:0]          keep_q;
-  logic [WORDS-1:0]            partial_q;
-  logic                        poison_all_q;
+
+  // write word registers beside the macros, merged at L3 and encoded at L4
+  logic                        write_word_clk;
+  logic [WORDS*4-1:0]          keep;
+  logic [WORDS-1:0]            partial;
 
   // macro access
   logic                        enable;
@@ -108,13 +110,19 @@ module data_array
   end
 
   // bytes kept from the old line by a merge, and words that stay uncorrectable
-  always_ff @(posedge clk) begin
-    keep_q <= {(WORDS*4){l3_merge}} & ~write_be_q;
-    poison_all_q <= l3_poison_all;
-    for (int k = 0; k < WORDS; k++) begin
-      partial_q[k] <= l3_merge & ~(&write_be_q[k*4 +: 4]);
-    end
+  assign keep = {(WORDS*4){l3_merge}} & ~write_be_q;
+  for (genvar k = 0; k < WORDS; k++) begin : g_partial
+    assign partial[k] = l3_merge & ~(&write_be_q[k*4 +: 4]);
   end
+
+  // the merge reads the decoded line of the L2 read in the cycle that the line register loads it, so
+  // that only the encoder lies between the write word registers and the macro pins
+  clock_gate u_write_word_gate (
+    .clk         (clk),
+    .enable      (l3_line_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_word_clk)
+  );
 
   for (genvar k = 0; k < WORDS; k++) begin : g_word
     logic [CODE_BITS-1:0]       read_code;
@@ -123,33 +131,40 @@ module data_array
     logic                       uncorrectable;
     logic [WORD_BITS-1:0]       merged;
     logic                       poison;
+    logic [WORD_BITS-1:0]       word_q;
+    logic                       poison_q;
     logic [WORD_CHECK_BITS-1:0] check;
     logic [WORD_CHECK_BITS-1:0] stored_check;
 
-    // merge at L4 from the line register and the write line register
+    // merge at L3 from the decoded read data and the write data
     for (genvar b = 0; b < 4; b++) begin : g_byte
-      assign merged[b*8 +: 8] = keep_q[k*4+b] ? line_q[k*WORD_BITS+b*8 +: 8] : write_line_q[k*WORD_BITS+b*8 +: 8];
+      assign merged[b*8 +: 8] = keep[k*4+b] ? line_next[k*WORD_BITS+b*8 +: 8] : write_data_q[k*WORD_BITS+b*8 +: 8];
     end
 
-    assign poison = write_poison_q[k / BEAT_WORDS] | poison_all_q | (partial_q[k] & line_uncorrectable_q[k]);
+    assign poison = write_poison_q[k / BEAT_WORDS] | l3_poison_all | (partial[k] & uncorrectable_next[k]);
+
+    always_ff @(posedge write_word_clk) begin
+      word_q <= merged;
+      poison_q <= poison;
+    end
 
     // poisoned words are stored with two check bits inverted
     ecc_encode #(
       .DATA_BITS  (WORD_BITS),
       .CHECK_BITS (WORD_CHECK_BITS)
     ) u_encode (
-      .data  (merged),
+      .data  (word_q),
       .check (check)
     );
 
-    assign stored_check = check ^ {5'b00000, {2{poison}}};
+    assign stored_check = check ^ {5'b00000, {2{poison_q}}};
 
     sram_2048x39 u_ram (
       .clk        (clk),
       .enable     (enable),
       .write      (l4_write),
       .address    (address),
-      .write_data ({stored_check, merged}),
+      .write_data ({stored_check, word_q}),
       .read_data  (read_code)
     );
 

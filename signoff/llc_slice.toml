@@ -1,4 +1,4 @@
-include = "signoff/llc_slice.limits.toml"
+include = ["signoff/llc_slice.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -31,3 +31,31 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = ["clk", "rst_n"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# scan chains are stitched after placement: scan_out is rewired from its tie, and the functional
+# comparison holds the shift enable and test mode low
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains, their lockup latches and the scan_out drivers are added after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another"
+
+# rst_n reaches the two-stage synchronizer in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous tile reset, released through the two-stage synchronizer"
+
+# in shift mode scan_mode selects rst_n in place of the synchronized reset, so that no scan flop
+# drives a reset; rst_n is held steady while the chains shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test-mode reset bypass, held steady during shift"
