@@ -1,3 +1,6 @@
+# macro clock pins onto the register tree, and the branches balanced
+source $::env(FLOW_DIR)/macro_clocks.tcl
+
 # timing with the tree built: the SDC is read again, so that the port budgets count from the
 # clock arrivals that the tree gives
 set ::clock_tree_built 1

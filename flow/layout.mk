@@ -1,6 +1,7 @@
 # clock tree: the stock repair is skipped, and the post-tree hook reads the SDC again with the
 # tree built, so that the port budgets follow the clock arrivals, then repairs setup and hold
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/after_clock_tree.tcl
 export FLOW_SDC_FILE = $(FLOW_DIR)/flow.sdc
 
