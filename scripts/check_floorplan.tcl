@@ -159,6 +159,29 @@ if {abs([$clock xCenter] - $middle) > [expr {5.0 * [[ord::get_db_tech] getDbUnit
 
 # scan: every flop but the reset synchronizer's two is a scan flop with its enable on scan_en
 set scan_enable [[$block findBTerm scan_en] getNet]
+
+# a net carries scan_en when it is the port's net or a buffer's output on such a net
+set scan_enable_nets [dict create $scan_enable 1]
+proc carries_scan_enable {net} {
+  global scan_enable_nets
+  set path {}
+  while {$net ne "NULL" && ![dict exists $scan_enable_nets $net]} {
+    lappend path $net
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [llength $path] > 64} {
+      foreach visited $path {
+        dict set scan_enable_nets $visited 0
+      }
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set result [expr {$net ne "NULL" && [dict get $scan_enable_nets $net]}]
+  foreach visited $path {
+    dict set scan_enable_nets $visited $result
+  }
+  return $result
+}
 set scan 0
 set synchronizer 0
 foreach register [all_registers -edge_triggered -cells] {
@@ -166,7 +189,7 @@ foreach register [all_registers -edge_triggered -cells] {
   if {[[$inst getMaster] isBlock]} continue
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {![carries_scan_enable [[$inst findITerm SE] getNet]]} {
       fail "scan flop [$inst getName] has its enable off scan_en"
     }
     incr scan
