@@ -32,6 +32,21 @@ name = ["clk", "rst_n"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
+# in functional mode the scan data ports carry nothing; they keep the budget of the channel on their edge
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.530]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 # scan chains are stitched after placement: scan_out is rewired from its tie, and the functional
 # comparison holds the shift enable and test mode low
 [[inserted]]
