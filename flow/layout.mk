@@ -15,3 +15,8 @@ export SKIP_REPORT_METRICS = 1
 
 # the register file has no layout, like the other kit macros
 export GDS_ALLOW_EMPTY = fake.*
+
+# global routing without the flow's repair rounds: on this design its hold repair treated about ten
+# endpoints a minute, over an hour in all. Setup and hold are repaired after the tree with the
+# margins above, and what global and detailed routing leave is repaired on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
