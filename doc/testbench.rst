@@ -103,15 +103,18 @@ Plusargs                         What it checks
                                  reads while the receiver withholds credits; a configuration packet behind a
                                  fifth read.
 ``+test=errors``                 Merge into an uncorrectable word, then a read; eviction of a line with an
-                                 uncorrectable and a correctable word; poison on a fill and on a core writeback
-                                 kept while stored and through eviction; a fill into a row with an uncorrectable
-                                 tag entry; a dirty line whose tag entry gets two flipped bits (never written
-                                 back, ``STATUS`` bit 0 and its set, a read returns poison); tag bits stuck at the
-                                 wrong value in a set that is read, written and filled; an unexpected fill
-                                 (``STATUS`` bit 2). ``STATUS`` bits are cleared by writing 1. Last, a line with
-                                 one flipped bit in every word is read, merged twice by partial writebacks whose
-                                 enables keep every byte once, flipped again at other bits and read, so every
-                                 word written must carry valid check bits and the kept bytes.
+                                 uncorrectable and a correctable word; poison on either beat of a fill kept
+                                 while stored, and on a core writeback kept through eviction; two clean fills
+                                 right after four poisoned writebacks, which must stay clean; a fill into a row
+                                 with an uncorrectable tag entry; a dirty line whose tag entry gets two flipped
+                                 bits (never written back, ``STATUS`` bit 0 and its set, a read returns poison);
+                                 tag bits stuck at the wrong value in a set that is read, written and filled; an
+                                 unexpected fill (``STATUS`` bit 2). ``STATUS`` bits are cleared by writing 1.
+                                 Last, a line with one flipped bit in every word is read, merged twice by partial
+                                 writebacks whose enables keep every byte once, flipped again at other bits and
+                                 read, so every word written must carry valid check bits and the kept bytes.
+                                 Then a line of zeros, whose check bits are all clear, is read with one flipped
+                                 data bit in every word and must come back corrected.
 ``+test=partitions``             Reset quotas, every register and unused offset, read-only registers, quota limits
                                  (0 and values above 16), every unused opcode and ``FILL`` on class 0
                                  (``RSP_ERROR``), partition IDs 0 to 7 with their own quotas in one set, and
@@ -120,12 +123,19 @@ Plusargs                         What it checks
                                  macro, counters read and compared. After a reset, epochs of length 10 must last
                                  64 cycles. Then an epoch of 5,000 cycles in which partitions 0, 1, 2, 3 and 5
                                  hit at positions 1 to 3, partitions 1 and 5 in the same sampled set, with
-                                 accesses 3 cycles apart. The allocation gives partitions 0 to 7 quotas of 2, 2,
-                                 4, 2, 1, 3, 1 and 1, and in one step partition 0 comes second to partition 2.
-                                 Counters are compared before and after the allocation, and every quota is read
-                                 back. Then a long epoch in which partition 0 hits 65,586 times at position 1
+                                 accesses 3 cycles apart. At the default four partitions, where partition 5 is
+                                 taken as 1, the allocation gives quotas of 6, 4, 4 and 2, and in one step
+                                 partition 0 comes second to partition 2. Once the counters have halved to zero,
+                                 the allocation must give partition 0 every spare way. Then an epoch of 4,000
+                                 cycles in which partitions 0 to 3 hit at positions 1 to 3, with counts under
+                                 which every partition wins a step with each lower partition as the runner-up,
+                                 so a runner-up that also took a way would show. The quotas must be 5, 4, 3 and
+                                 4. Counters are compared before and after each allocation, and every quota is
+                                 read back. Then a long epoch in which partition 0 hits 65,586 times at position 1
                                  (the counter must saturate) while partition 1 hits at positions 1 to 8, then
-                                 the allocation, the halved counters and the quotas.
+                                 the allocation, the halved counters and the quotas. Last, after a reset,
+                                 partition 0 reads its two lines twice, and the counters must show that the
+                                 reset cleared its shadow row.
 ``+test=random +seed=N``         Random reads, full and partial writebacks, configuration packets and bad opcodes
                                  over hot sets, with random memory latency, credit rates and holds, random class
                                  mixing, partitions 0 to 7. Odd seeds run monitored mode with epochs of 64 to 160

@@ -7,6 +7,9 @@ module fakeram7_2048x39 (
   input  logic        ce_in
 );
 
+  // imported because Icarus takes no package scope on the left of an assignment
+  import llc_fault_pkg::data_flip_now;
+
   logic [38:0] mem [2048];
   int copy;
 
@@ -16,7 +19,7 @@ module fakeram7_2048x39 (
   always @(posedge clk) begin
     if (copy >= 0 && llc_fault_pkg::data_flip_now[copy]) begin
       mem[llc_fault_pkg::data_flip_row[copy]] <= mem[llc_fault_pkg::data_flip_row[copy]] ^ llc_fault_pkg::data_flip_mask[copy];
-      llc_fault_pkg::data_flip_now[copy] = 1'b0;
+      data_flip_now[copy] = 1'b0;
     end
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;

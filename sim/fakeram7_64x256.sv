@@ -7,6 +7,10 @@ module fakeram7_64x256 (
   input  logic         ce_in
 );
 
+  // imported because Icarus takes no package scope on the left of an assignment
+  import llc_fault_pkg::tag_flip_now;
+  import llc_fault_pkg::shadow_flip_now;
+
   logic [255:0] mem [64];
   int tag_copy;
   int shadow_copy;
@@ -20,11 +24,11 @@ module fakeram7_64x256 (
   always @(posedge clk) begin
     if (tag_copy >= 0 && llc_fault_pkg::tag_flip_now[tag_copy]) begin
       mem[llc_fault_pkg::tag_flip_row[tag_copy]] <= mem[llc_fault_pkg::tag_flip_row[tag_copy]] ^ llc_fault_pkg::tag_flip_mask[tag_copy];
-      llc_fault_pkg::tag_flip_now[tag_copy] = 1'b0;
+      tag_flip_now[tag_copy] = 1'b0;
     end
     if (shadow_copy >= 0 && llc_fault_pkg::shadow_flip_now[shadow_copy]) begin
       mem[llc_fault_pkg::shadow_flip_row[shadow_copy]] <= mem[llc_fault_pkg::shadow_flip_row[shadow_copy]] ^ llc_fault_pkg::shadow_flip_mask[shadow_copy];
-      llc_fault_pkg::shadow_flip_now[shadow_copy] = 1'b0;
+      shadow_flip_now[shadow_copy] = 1'b0;
     end
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;

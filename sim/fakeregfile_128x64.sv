@@ -10,12 +10,15 @@ module fakeregfile_128x64 (
   input  logic [63:0] wmask_in
 );
 
+  // imported because Icarus takes no package scope on the left of an assignment
+  import llc_fault_pkg::rank_flip_now;
+
   logic [63:0] mem [128];
 
   always @(posedge wclk) begin
     if (llc_fault_pkg::rank_flip_now) begin
       mem[llc_fault_pkg::rank_flip_row] <= mem[llc_fault_pkg::rank_flip_row] ^ llc_fault_pkg::rank_flip_mask;
-      llc_fault_pkg::rank_flip_now = 1'b0;
+      rank_flip_now = 1'b0;
     end
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);

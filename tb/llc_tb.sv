@@ -1588,6 +1588,30 @@ module llc_tb #(
     wait_idle();
     serial = read(3, address);
     wait_idle();
+    address = make_address(21'($urandom), 15);
+    memory.poison_beat(line_of(address), 0);
+    model.memory.poison_beat(line_of(address), 0);
+    serial = read(3, address);
+    wait_idle();
+    serial = read(3, address);
+    wait_idle();
+
+    // clean fills right after four poisoned writebacks have passed through the class-0 queue
+    for (int i = 0; i < 4; i++) begin
+      serial = write_full(3, make_address(21'($urandom), 17), 2'b11);
+    end
+    wait_idle();
+    begin
+      bit [39:0] clean [2];
+      clean[0] = make_address(21'($urandom), 18);
+      clean[1] = make_address(21'($urandom), 19);
+      serial = read(3, clean[0]);
+      serial = read(3, clean[1]);
+      wait_idle();
+      serial = read(4, clean[0]);
+      serial = read(4, clean[1]);
+      wait_idle();
+    end
     address = make_address(21'($urandom), 14);
     serial = write_full(3, address, 2'b01);
     wait_idle();
@@ -1703,6 +1727,19 @@ module llc_tb #(
     wait_idle();
     for (int k = 0; k < 16; k++) begin
       llc_fault_pkg::flip_data_word(set, way, k, 39'h1 << ((11 * k + 20) % 39));
+    end
+    settle_faults();
+    serial = read(2, address);
+    wait_idle();
+
+    // a word of zeros has clear check bits, so a check bit stored as 1 would make one data flip uncorrectable
+    set = 20;
+    address = make_address(21'($urandom), set);
+    serial = writeback(2, address, '0, '1, 2'b00);
+    wait_idle();
+    way = model.way_of(address);
+    for (int k = 0; k < 16; k++) begin
+      llc_fault_pkg::flip_data_word(set, way, k, 39'h1 << ((5 * k + 1) % 32));
     end
     settle_faults();
     serial = read(2, address);
@@ -1856,6 +1893,93 @@ module llc_tb #(
     poll_epoch(value[15:0], 5400);
   endtask
 
+  // hit curves of partitions 0 to 3 under which every partition wins a step with each lower partition as the
+  // runner-up, so a lower partition that wins beside a higher one gets a way too many
+  task automatic ranked_allocation_epoch();
+    int group_partition [11] = '{3, 3, 3, 2, 2, 1, 1, 1, 0, 0, 0};
+    int group_position [11] = '{1, 2, 3, 1, 2, 1, 2, 3, 1, 2, 3};
+    int group_hits [11] = '{60, 30, 16, 50, 12, 40, 25, 4, 20, 14, 8};
+    int planned [4] = '{5, 4, 3, 4};
+    // fixed rows, because Verilator 5.046 lets the queues of an array of 11 queues share one storage
+    bit [39:0] lines [11][4];
+    bit [31:0] value;
+    int serial;
+    int epoch;
+
+    // counters halve to zero in epochs of 64 cycles, and the allocation from zero counters gives partition 0 the
+    // spare ways
+    tick(640);
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 16; k++) begin
+        model.counter[p][k] = 0;
+      end
+    end
+    model.epoch_end();
+    write_register(REG_SAMPLE_OFFSET, 6);
+    write_register(REG_EPOCH_LENGTH, 4000);
+    read_register(REG_EPOCH_COUNT, value);
+    poll_epoch(value[15:0], 400);
+    for (int p = 0; p < 8; p++) begin
+      serial = config_read(REG_QUOTA + p);
+    end
+    wait_idle();
+    read_register(REG_EPOCH_COUNT, value);
+    epoch = value[15:0];
+
+    // group g owns sampled set 8 * (8 + g % 8) + 6, and its lines have distinct partial tags
+    for (int g = 0; g < 11; g++) begin
+      for (int i = 0; i <= group_position[g]; i++) begin
+        lines[g][i] = make_address({10'($urandom), 11'(16 * g + i)}, 8 * (8 + g % 8) + 6);
+      end
+    end
+
+    // misses of one set wait for the fill before them
+    for (int half = 0; half < 2; half++) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int g = 8 * half; g < 8 * half + 8 && g < 11; g++) begin
+          if (i <= group_position[g]) begin
+            serial = read(group_partition[g], lines[g][i]);
+            tick(3);
+          end
+        end
+        wait_idle();
+      end
+    end
+    for (int g = 0; g < 11; g++) begin
+      for (int h = 0; h < group_hits[g]; h++) begin
+        serial = read(group_partition[g], lines[g][h % (group_position[g] + 1)]);
+        tick(3);
+      end
+    end
+    wait_idle();
+    for (int p = 0; p < 4; p++) begin
+      check_counters(p);
+    end
+    read_register(REG_EPOCH_COUNT, value);
+    check(int'(value[15:0]) == epoch, "the ranked allocation epoch ended before its traffic was done");
+
+    poll_epoch(epoch, 4400);
+    model.epoch_end();
+    for (int p = 0; p < 8; p++) begin
+      serial = config_read(REG_QUOTA + p);
+    end
+    for (int p = 0; p < 4; p++) begin
+      check_counters(p);
+    end
+    $display("INFO ranked allocation: %0d %0d %0d %0d", model.quota[0], model.quota[1], model.quota[2],
+             model.quota[3]);
+    if (PARTITIONS == 4) begin
+      for (int p = 0; p < 4; p++) begin
+        check(model.quota[p] == planned[p], $sformatf("model quota %0d is %0d, the ranked allocation plans %0d", p,
+                                                      model.quota[p], planned[p]));
+      end
+    end
+    write_register(REG_SAMPLE_OFFSET, 0);
+    write_register(REG_EPOCH_LENGTH, 10);
+    read_register(REG_EPOCH_COUNT, value);
+    poll_epoch(value[15:0], 4400);
+  endtask
+
   task automatic test_monitor();
     bit [39:0] a [$];
     bit [39:0] b [$];
@@ -1904,6 +2028,7 @@ module llc_tb #(
     read_register(REG_EPOCH_COUNT, value);
     poll_epoch(value[15:0], 400);
     allocation_epoch();
+    ranked_allocation_epoch();
     // a length under 64 is taken as 64
     begin
       bit [31:0] first;
@@ -1923,6 +2048,7 @@ module llc_tb #(
         model.counter[p][k] = 0;
       end
     end
+    model.epoch_end();
     // partition 1 hits at positions 1 to 8, 100 times each
     for (int k = 1; k <= 8; k++) begin
       line_list.delete();
@@ -1968,6 +2094,16 @@ module llc_tb #(
     check_counters(1);
     $display("INFO allocation after the long epoch: %0d %0d %0d %0d %0d %0d %0d %0d", model.quota[0], model.quota[1],
              model.quota[2], model.quota[3], model.quota[4], model.quota[5], model.quota[6], model.quota[7]);
+
+    // the reset clears the shadow rows, so the two lines of partition 0 miss there once more
+    apply_reset(4);
+    exact = 1;
+    latency = 16;
+    for (int i = 0; i < 4; i++) begin
+      serial = read(0, b[i % 2]);
+      wait_idle();
+    end
+    check_counters(0);
     exact = 1;
   endtask
 
