@@ -39,6 +39,7 @@ $(eval $(call flow_stamp,pins,flow/floorplan.tcl flow/pins.tcl,))
 $(eval $(call flow_stamp,place,flow/after_global_place.tcl flow/scan_stitch.tcl,))
 $(eval $(call flow_stamp,cts,flow/layout.mk flow/after_clock_tree.tcl $(wildcard flow/clock_tree.tcl flow/macro_clocks.tcl),))
 $(eval $(call flow_stamp,route,flow/layout.mk,))
+$(eval $(call flow_stamp,final,flow/layout.mk flow/final_names.tcl,))
 .PHONY: FORCE
 FORCE:
 
@@ -104,7 +105,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # metal fill, the final database, netlist, extraction and the GDS
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # bump sites for the static drop analysis, written into the sign-off configuration

@@ -20,3 +20,6 @@ export GDS_ALLOW_EMPTY = fake.*
 # endpoints a minute, over an hour in all. Setup and hold are repaired after the tree with the
 # margins above, and what global and detailed routing leave is repaired on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# the final database and netlist keep no instance under a net's name
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl
