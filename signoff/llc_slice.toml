@@ -60,6 +60,43 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another"
 
+# header fields that the interface specification fixes at 0 on the way out
+[[allow]]
+what = "constant_output"
+names = ["rsp_header[9]", "rsp_header[10]", "rsp_header[11]", "miss_header[9]", "miss_header[10]", "miss_header[11]"]
+reason = "reserved header bits [11:9], written 0"
+
+[[allow]]
+what = "constant_output"
+names = ["miss_header[2]", "miss_header[3]"]
+reason = "the miss channel's opcodes all lie below 4, so opcode bits [3:2] are 0"
+
+[[allow]]
+what = "constant_output"
+names = ["miss_header[16]", "miss_header[17]", "miss_header[18]", "miss_header[19]", "miss_header[20]", "miss_header[21]", "miss_header[22]", "miss_header[23]"]
+reason = "on the miss channel the transaction ID is the MSHR number in bits [15:12], and bits [23:16] are 0"
+
+[[allow]]
+what = "constant_output"
+names = ["miss_header[24]", "miss_header[25]", "miss_header[26]", "miss_header[27]", "miss_header[28]", "miss_header[29]"]
+reason = "misses and victims carry line addresses, whose byte offset [5:0] is 0"
+
+# inbound header fields that the slice ignores
+[[allow]]
+what = "unread_input"
+names = ["in_header[9]", "in_header[10]", "in_header[11]"]
+reason = "reserved header bits [11:9], ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["in_header[6]"]
+reason = "at four partitions an ID is reduced modulo 4, so partition bit 2 does not matter"
+
+[[allow]]
+what = "unread_input"
+names = ["in_header[7]"]
+reason = "the beat of a two-flit message is known from its order in the class queue, so the beat bit is not read"
+
 # rst_n reaches the two-stage synchronizer in functional mode
 [[crossing]]
 scheme = "reset"
