@@ -12,6 +12,7 @@ include flow/flow.mk
 include tb/tb.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/sim.mk
 
 # lock, design, bench, coverage and mutants, as in CI
 function:

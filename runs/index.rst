@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow to global placement. Slack is with ideal clocks at the slow corner (SS, 0.63 V,
-100 C), with scan flops, clock gates, 5% derates (10% on the macros) and 35 ps of setup uncertainty. Hold,
-overflow and DRC have no figure until the clock tree and routing exist.
+Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C), with scan flops, clock gates, 5%
+derates (10% on the macros) and 35 ps of setup uncertainty. Up to r05 it is read after global placement, before any
+buffer is inserted; from r06 after buffering and detailed placement with ideal clocks, and for r07 also after the
+clock tree, with propagated clocks and the placement estimate of the wires.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +69,27 @@ overflow and DRC have no figure until the clock tree and routing exist.
      - none
      - 95,274
      - 14,800 um2 cells, 54.13% utilization
+   * - r06
+     - buffered placement
+     - commit 3690c7a, 4
+     - -425.7
+     - -3.67
+     - none
+     - none
+     - none
+     - 95,274
+     - not recorded
+   * - r07
+     - clock tree; global route; detailed route stopped
+     - commit 02de64a, flow to b83b800, 4
+     - -213.0 placed, -50.2 after the tree
+     - -3.27 placed, -0.20 after the tree
+     - +1.1 ps slow, +3.9 ps fast after the tree
+     - 0 at global route
+     - 6,891 at 20% of the router's first pass
+     - 95,030
+     - 17,402 um2 cells after the tree
+
 
 Records: r01_first_placement.rst, r02_south_band.rst, r03_four_partitions.rst, r04_write_line_register.rst,
-r05_commit_four_partitions.rst.
+r05_commit_four_partitions.rst, r06_buffered_placement.rst, r07_first_layout.rst.

@@ -62,3 +62,40 @@ rounds after it took 13 minutes for buffering and then repaired hold at about te
 endpoints inside the 10 ps margin and the worst at -75.9 ps (a scan input in the tag band). The run was stopped
 and global routing restarted without the repair rounds (``SKIP_INCREMENTAL_REPAIR``), leaving what routing changes
 to a repair on the routed database.
+
+The second global route took 27 minutes with the same result, no overflow on any layer:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M3             2907117        944230           32.48%             0 /  0 /  0
+   M7             2399474         79101            3.30%             0 /  0 /  0
+   Total         14965386       3065739           20.49%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1989037 um
+
+Detailed routing
+----------------
+
+The router's first pass reached 20% after 12 minutes with 6,891 violations and 20.8 GB of memory, on 8 threads.
+At that rate the first pass alone takes about an hour, and the whole route could not end, with the GDS and the
+sign-off run behind it, before this session had to land, so it was stopped. No routed database, GDS or whole
+sign-off run exists yet; the next run starts from this global route.
+
+Sign-off checks on the tree's database
+--------------------------------------
+
+To find faults before the routed database exists, groups of ``signoff run`` were pointed at the tree's database
+(a copy of the configuration under build/ with ``files.odb`` changed, not committed):
+
+- logic: equiv PASS (214 s), rtl PASS (740 s), crossings PASS, size PASS. structure first failed for 22 constant
+  outputs and 5 unread inputs, all header bits that the interface fixes at 0 or ignores, which are now listed with
+  their reasons. Before that, the netlist could not be read at all: 1,487 delay buffers of the clock balance
+  shared their names with nets, which stops Yosys. The final stage now renames such instances
+  (flow/final_names.tcl).
+- timing: every check needs extracted parasitics and stops on an unrouted database ("extraction found no routed
+  net"); placement PASS.
+- gatesim and power were started and had not ended when the session landed.
+
+The project's own simulations on the tree's netlist (written from the same database): the four-state reset
+simulation passes (in_credit, rsp_valid and miss_valid known in all 512 cycles after a 4-cycle reset, credits 8
+and 8 returned from cycle 132).

@@ -6,49 +6,55 @@ the counts into way quotas at every epoch, and a miss is inserted at its partiti
 in ASAP7 for 850 MHz (1.176 ns) with 22 SRAM macros at `PARTITIONS` = 4, taking one lookup per cycle and returning a
 line every two cycles.
 
-![placement](runs/r05_place.png)
+![clock tree](runs/r07_clock_tree.png)
 
-The picture is the global placement of run r05: the tag row at the top, the compare band, the row of sixteen data
-macros in facing pairs with the clock gap at its centre, and the south band.
+The picture is the database of run r07 after the clock tree: the tag row at the top, the compare band, the row of
+sixteen data macros in facing pairs with the clock gap at its centre, and the south band. It is not routed yet.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained hits (bench `test=workload`) | at least 497 lines per 1000 cycles | 500.0 | `make bench`, d056933 |
-| Hit latency, idle pipeline (bench `test=latency`) | at most 7 cycles | 5 | `make bench`, d056933 |
-| Bench, coverage, mutants (`signoff run --only lock,design,bench,coverage,mutants`) | every run passes; 90% of lines and branches; 85% of 30 and 70% of 20 control mutants | bench, coverage and mutants PASS; 28 of 30 mutants caught | `make function` in a fresh clone, d056933 |
-| Clock period at SS after placement | worst slack no worse than -59 ps at this stage (5% of the period), 0 at sign-off | -924.7 ps, TNS -62.9 ns (r04, at 8 partitions: -335.8 ps, -5.86 ns) | r05, 1727ca8 |
-| Cell count | about 50,000 planned | 95,274 at `PARTITIONS` = 4 | r05, 1727ca8 |
-| SLVT share of cells | at most 32% | 10.1% at synthesis | r05, 1727ca8 |
-| Starting utilization | 54% | 54.13% on the placed database, die 463.97 x 314.01 um | r05, 1727ca8 |
-| Insertion delay, skew | at most 350 ps, 80 ps | no clock tree yet | |
-| Hold buffers | under 10% of cell area | no hold repair yet | |
-| Static IR drop | at most 3% per rail | not run | |
+| Sustained hits (bench `test=workload`) | at least 497 lines per 1000 cycles | 500.0 | `make bench`, 938435b |
+| Hit latency, idle pipeline (bench `test=latency`) | at most 7 cycles | 5 | `make bench`, 938435b |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; mutant bars | 11 runs pass; coverage PASS (100% lines, 98.3% branches at d056933); mutants PASS, 29 of 30 caught | `make bench` at 938435b; `signoff run --only mutants` on the working tree of 938435b |
+| Clock period at SS after placement | worst slack no worse than -59 ps at this stage, 0 at sign-off | -213.0 ps, TNS -3.27 ns after buffering | r07, 02de64a |
+| Clock period at SS after the tree | 0 at sign-off | -50.2 ps, TNS -0.20 ns (placement estimate) | r07, flow of b83b800 |
+| Hold at SS and FF after the tree | 0 at sign-off | +1.1 ps, +3.9 ps (placement estimate) | r07 |
+| Cell count | about 50,000 planned | 95,030 at `PARTITIONS` = 4 | r07, 02de64a |
+| Insertion delay | at most 350 ps | 691.6 ps slow, 514.4 ps fast (placement estimate, lockup latches last) | r07, `make check-clock` |
+| Skew | at most 80 ps | 144.6 ps slow, 158.8 ps fast (placement estimate) | r07, `make check-clock` |
+| Hold buffers | under 10% of cell area | 2.46% | r07, `make check-cells` |
+| SLVT share of cells | at most 32% | 5.30% | r07, `make check-cells` |
+| Starting utilization | 54% | 54.30% on the placed database, die 463.97 x 314.28 um | r07, 02de64a |
+| Global-route overflow | none | none | r07 |
+| Static IR drop | at most 3% per rail | not run (no routed database) | |
 | DRC, LVS, antennas | clean | not routed | |
 
-
-The design is not signed off. The clock tree, routing, GDS and the whole sign-off run are still to come, so the
-clock, hold, IR-drop, DRC and LVS targets have no figure yet.
+The design is not signed off. No routed database, GDS or whole sign-off run exists yet: detailed routing was
+stopped in its first pass (run record r07), so timing with extracted parasitics, IR drop, DRC and LVS have no figure.
 
 ## Open items
 
-- Timing: placed worst slack is -924.7 ps against the -59 ps aim. What is left is the data macros' write data: a
-  merged or filled word is encoded from the write line register and driven to the write-data pins in one cycle
-  (run records r04 and r05).
-- Size: about 95,000 cells against the planned 50,000, mostly in the class, response and miss queues and the
-  monitor counters. The outline follows the measured area and is taller than the plan's 283 um.
-- Not built yet: scan stitching (flops are swapped to scan flops, chains are not stitched, `scan_out` is tied
-  low), the clock tree, routing, GDS, the whole sign-off run in both modes, the hand-off views, the scan shift
-  simulation and the four-state reset simulation. RTL freeze is not declared.
+- Routing: the detailed route of r07 was stopped at 20% of its first pass; the GDS, `make signoff` and the
+  hand-off views follow it.
+- Timing: after buffering the worst placed paths are the response queue's control (head index, credits, count)
+  crossing from the compare band to the output registers at the south edge, -213 ps (run record r07). After the
+  tree and repair the slow corner reads -50.2 ps.
+- Clock: insertion delay is over the 350 ps limit at both corners with the planned trunk (flops at 468 to 530 ps on
+  M5 wiring before lockup latches); skew exceeds 80 ps because the lockup latches are placed at the next flop of
+  their chain, far from the branch that clocks them. The trunk's M7 layer cannot be set for one net in this
+  OpenROAD, only its double width and spacing rule.
+- Global routing runs without the flow's repair rounds, whose hold repair took over an hour here; what routing
+  leaves is to be repaired on the routed database.
+- Size: about 95,000 cells against the planned 50,000. The outline follows the measured area.
+- RTL freeze is not declared: the response queue's control path still needs an RTL change.
+- The scan flush takes about 18 minutes in Icarus on this netlist.
+- One mutant survives (rank_unit.sv:235, a holding register's bit inverted while its write enable is low), which
+  appears equivalent but whose proof timed out.
 - The pipeline model follows the plan's stage list; the RTL writes tags at L3 and retires MSHRs later, and that
   timing is not model-checked (doc/models.rst).
-- The flow reads the single macro Liberty files once per corner under one library name, so the fast corner may lack
-  macro timing; this matters for hold once the tree is built.
-- Two mutants survive the bench (an inverted term of the allocator's winner logic, and the inbound port's head
-  class select stuck at 0) and want better tests, although the mutant bars are met.
 - The protocol model holds configuration packets on a matching MSHR, which the slice does not.
-
 
 ## Building and testing
 
@@ -65,9 +71,14 @@ check and `signoff run --early` on the placed database. It takes about 45 minute
 | `make function` | the sign-off command's function group: lock, design, bench, coverage, mutants |
 | `make bench`, `make bench-partitions`, `make bench-cases` | the testbench's runs with Verilator, the extra builds at other partition counts, and the deliberate RTL faults the bench must catch |
 | `make model` | the Murphi models of the protocol and the pipeline (needs the Debian package rumur; outside CI) |
+| `make layout` | the clock tree, routing, fill, final database and GDS after placement |
+| `make signoff` | the layout from a clean checkout, `signoff run signoff/llc_slice.toml` in both modes, and the project's own checks: scan flush, four-state reset simulation, clock budget, cell shares |
+| `make scan-flush`, `make xprop`, `make sim-cases` | the scan shift simulation through all 16 chains and the four-state reset simulation, in Icarus on the final netlist, and their bad inputs |
+| `make check-clock`, `make check-cells`, `make checks-cases` | insertion delay and skew over every flop, latch and macro clock pin at both corners in both modes; hold-buffer and SLVT shares; their bad inputs |
+| `make power-sources` | the bump sites for the static drop analysis, written into signoff/power_sources.toml |
 
 Tools: the `signoff` command (version 1.6d), OpenROAD-flow-scripts with its asap7 platform, Yosys with
-`read_slang`, OpenROAD, Verilator, Python 3 and, for the models, rumur.
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 and, for the models, rumur.
 
 ## Documents
 
