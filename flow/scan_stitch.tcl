@@ -1,8 +1,9 @@
 # scan chains by location: the scan flops, sorted from north to south, are cut into 16 strips of
 # nearly equal length, one chain a strip. Inside a strip the flops of one clock net follow each
 # other, swept from west to east and back, so that a chain changes clock branch as seldom as
-# possible. Where it does change, a lockup latch clocked by the launching flop's branch holds the
-# shifted bit through the high phase. SDFH drives only QN, so each flop inverts the chain.
+# possible. Where it does change, a lockup latch clocked by the launching flop's branch, and placed
+# beside that flop so that it sits among the branch's other sinks, holds the shifted bit through the
+# high phase. SDFH drives only QN, so each flop inverts the chain.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 16
@@ -63,7 +64,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign $flop inst x y clock
     if {$previous_clock ne "" && $clock ne $previous_clock} {
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
-      $latch setLocation $x $y
+      $latch setLocation {*}$previous_place
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $source
       [$latch findITerm CLK] connect [$block findNet $previous_clock]
@@ -80,6 +81,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       [$inst findITerm QN] connect $source
     }
     set previous_clock $clock
+    set previous_place [list $x $y]
   }
 
   # the chain's last flop drives scan_out in place of the tie
