@@ -108,7 +108,8 @@ Response slots    6          1 by every class-0 operation, 4 by  1 by a read tha
                              a fill                              4 less the target count by a fill (L2), 4 by a
                                                                  dropped fill; the reservations of a cancelled
                                                                  operation and of the L1 operation dropped with it
-                                                                 (L2); 1 when a queue entry has been sent
+                                                                 (L2); 1 in the cycle after a queue entry has
+                                                                 been sent
 Miss-queue        4          1 by a read, a writeback or a fill  by a read hit or join, a writeback hit and a
 entries                                                          dropped fill (L2); by a fill or allocating
                                                                  writeback without a dirty victim (L3); by a

@@ -32,7 +32,7 @@ module rsp_queue
   output logic [DATA_BITS-1:0]   data,
   input  logic                   credit_return,
 
-  // one slot freed
+  // one slot freed, a cycle after its last beat was sent
   output logic                   freed
 );
 
@@ -81,6 +81,7 @@ module rsp_queue
   logic                    send;
   logic                    pop;
   logic                    valid_q;
+  logic                    freed_q;
   logic                    out_clk;
   logic [HEADER_BITS-1:0]  header_q;
   logic [DATA_BITS-1:0]    data_out_q;
@@ -199,6 +200,7 @@ module rsp_queue
       credit_return_q <= 1'b0;
       credit_q <= 5'(CREDITS);
       valid_q <= 1'b0;
+      freed_q <= 1'b0;
     end else begin
       if (push_valid_q) begin
         tail_q <= (tail_sum >= (INDEX_BITS+1)'(DEPTH)) ? INDEX_BITS'(tail_sum - (INDEX_BITS+1)'(DEPTH)) : INDEX_BITS'(tail_sum);
@@ -211,6 +213,7 @@ module rsp_queue
       credit_return_q <= credit_return;
       credit_q <= credit_q + 5'(credit_return_q) - 5'(send);
       valid_q <= send;
+      freed_q <= pop;
     end
   end
 
@@ -240,7 +243,9 @@ module rsp_queue
   assign valid = valid_q;
   assign header = header_q;
   assign data = data_out_q;
-  assign freed = pop;
+  // the freed slot reaches the issue logic a cycle later, so that the send decision stays beside the
+  // output registers in the south band
+  assign freed = freed_q;
 
   // bounds
   always_ff @(posedge clk) begin
