@@ -77,7 +77,9 @@ runs are named by their test argument. The models are those of the chapter "Prot
      - serious
      - A planned M7 trunk runs down a central gap of the data row to a south spine, and the south pins stay in the
        middle 300 um.
-     - Insertion and skew script, every flop and macro clock pin, both corners and modes, final layout
+     - Insertion and skew script (``make check-clock``), every flop and macro clock pin, both corners and modes,
+       final layout. Not met yet: the planned trunk gave 468 to 530 ps at the flops on M5 wiring, and 547 to
+       692 ps with the lockup latches under the platform's wire estimate (run record r07).
    * - R11
      - An early macro clock offset halves at the fast corner, so about 2,600 macro inputs still need a hold
        buffer each.

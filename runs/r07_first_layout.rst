@@ -98,4 +98,11 @@ To find faults before the routed database exists, groups of ``signoff run`` were
 
 The project's own simulations on the tree's netlist (written from the same database): the four-state reset
 simulation passes (in_credit, rsp_valid and miss_valid known in all 512 cycles after a 4-cycle reset, credits 8
-and 8 returned from cycle 132).
+and 8 returned from cycle 132), and the scan flush passes through all 16 chains with the tree, the hold buffers
+and the 392 lockup latches in (20.5 minutes in Icarus):
+
+.. code-block:: text
+
+   chain  0 scan_in[0] -> scan_out[0] flops 1235 inversions 1235 checked 1253 mismatches 0 unknown 0 first error none
+   chain 15 scan_in[15] -> scan_out[15] flops 1236 inversions 1236 checked 1252 mismatches 0 unknown 0 first error none
+   SCAN FLUSH PASS: 16 chains

@@ -28,6 +28,7 @@ sixteen data macros in facing pairs with the clock gap at its centre, and the so
 | SLVT share of cells | at most 32% | 5.30% | r07, `make check-cells` |
 | Starting utilization | 54% | 54.30% on the placed database, die 463.97 x 314.28 um | r07, 02de64a |
 | Global-route overflow | none | none | r07 |
+| Scan flush, four-state reset simulation | every chain shifts; no control output unknown after reset | PASS, 16 chains; PASS | r07 tree's netlist, `make scan-flush`, `make xprop` |
 | Static IR drop | at most 3% per rail | not run (no routed database) | |
 | DRC, LVS, antennas | clean | not routed | |
 
