@@ -89,7 +89,17 @@ clock tree, with propagated clocks and the placement estimate of the wires.
      - 6,891 at 20% of the router's first pass
      - 95,030
      - 17,402 um2 cells after the tree
-
+   * - r08
+     - buffered placement and checks
+     - commit 3058ec8, 4
+     - -239.6
+     - -7.86
+     - none
+     - none
+     - none
+     - 95,508
+     - 15,100 um2 cells, 54.29% utilization
 
 Records: r01_first_placement.rst, r02_south_band.rst, r03_four_partitions.rst, r04_write_line_register.rst,
-r05_commit_four_partitions.rst, r06_buffered_placement.rst, r07_first_layout.rst.
+r05_commit_four_partitions.rst, r06_buffered_placement.rst, r07_first_layout.rst,
+r08_response_slot.rst.

@@ -15,18 +15,18 @@ sixteen data macros in facing pairs with the clock gap at its centre, and the so
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained hits (bench `test=workload`) | at least 497 lines per 1000 cycles | 500.0 | `make bench`, 938435b |
-| Hit latency, idle pipeline (bench `test=latency`) | at most 7 cycles | 5 | `make bench`, 938435b |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; mutant bars | 11 runs pass; coverage PASS (100% lines, 98.3% branches at d056933); mutants PASS, 29 of 30 caught | `make bench` at 938435b; `signoff run --only mutants` on the working tree of 938435b |
-| Clock period at SS after placement | worst slack no worse than -59 ps at this stage, 0 at sign-off | -213.0 ps, TNS -3.27 ns after buffering | r07, 02de64a |
+| Sustained hits (bench `test=workload`) | at least 497 lines per 1000 cycles | 500.0 | `make function`, 3058ec8 |
+| Hit latency, idle pipeline (bench `test=latency`) | at most 7 cycles | 5 | `make function`, 3058ec8 |
+| Bench, coverage, mutants (`signoff run --only lock,design,bench,coverage,mutants`) | every run passes; 90% of lines and branches; mutant bars | all PASS: 11 runs; 100% of lines, 99.0% of branches; 29 of 30 mutants caught, control group 20 of 20 | `make function` rehearsal, 3058ec8 |
+| Clock period at SS after placement | worst slack no worse than -59 ps at this stage, 0 at sign-off | -239.6 ps, TNS -7.86 ns after buffering (r07 at 02de64a: -213.0 ps, -3.27 ns) | r08, 3058ec8 |
 | Clock period at SS after the tree | 0 at sign-off | -50.2 ps, TNS -0.20 ns (placement estimate) | r07, flow of b83b800 |
 | Hold at SS and FF after the tree | 0 at sign-off | +1.1 ps, +3.9 ps (placement estimate) | r07 |
-| Cell count | about 50,000 planned | 95,030 at `PARTITIONS` = 4 | r07, 02de64a |
+| Cell count | about 50,000 planned | 95,508 at `PARTITIONS` = 4 | r08, 3058ec8 |
 | Insertion delay | at most 350 ps | 691.6 ps slow, 514.4 ps fast (placement estimate, lockup latches last) | r07, `make check-clock` |
 | Skew | at most 80 ps | 144.6 ps slow, 158.8 ps fast (placement estimate) | r07, `make check-clock` |
 | Hold buffers | under 10% of cell area | 2.46% | r07, `make check-cells` |
 | SLVT share of cells | at most 32% | 5.30% | r07, `make check-cells` |
-| Starting utilization | 54% | 54.30% on the placed database, die 463.97 x 314.28 um | r07, 02de64a |
+| Starting utilization | 54% | 54.29% on the placed database, die 463.97 x 314.28 um | r08, 3058ec8 |
 | Global-route overflow | none | none | r07 |
 | Scan flush, four-state reset simulation | every chain shifts; no control output unknown after reset | PASS, 16 chains; PASS | r07 tree's netlist, `make scan-flush`, `make xprop` |
 | Static IR drop | at most 3% per rail | not run (no routed database) | |
@@ -39,17 +39,18 @@ stopped in its first pass (run record r07), so timing with extracted parasitics,
 
 - Routing: the detailed route of r07 was stopped at 20% of its first pass; the GDS, `make signoff` and the
   hand-off views follow it.
-- Timing: after buffering the worst placed paths are the response queue's control (head index, credits, count)
-  crossing from the compare band to the output registers at the south edge, -213 ps (run record r07). After the
-  tree and repair the slow corner reads -50.2 ps.
-- Clock: insertion delay is over the 350 ps limit at both corners with the planned trunk (flops at 468 to 530 ps on
-  M5 wiring before lockup latches); skew exceeds 80 ps because the lockup latches are placed at the next flop of
-  their chain, far from the branch that clocks them. The trunk's M7 layer cannot be set for one net in this
-  OpenROAD, only its double width and spacing rule.
+- Timing: after buffering the worst placed paths are the response queue's output selection, whose entry
+  registers the placer keeps at the north edge near the issue logic while the output registers stand at the south
+  edge, -239.6 ps (run record r08). The queues' entries want a region in the south band or a head entry selected a
+  cycle ahead. After r07's tree and repair the slow corner read -50.2 ps.
+- Clock: insertion delay is over the 350 ps limit at both corners with the planned trunk (flops at 468 to 530 ps
+  on M5 wiring); in r07 skew exceeded 80 ps because the lockup latches, placed at the next flop of their chain,
+  arrived last. They are now placed beside the launching flop, which no tree has been measured with yet. The
+  trunk's M7 layer cannot be set for one net in this OpenROAD, only its double width and spacing rule.
 - Global routing runs without the flow's repair rounds, whose hold repair took over an hour here; what routing
   leaves is to be repaired on the routed database.
 - Size: about 95,000 cells against the planned 50,000. The outline follows the measured area.
-- RTL freeze is not declared: the response queue's control path still needs an RTL change.
+- RTL freeze is not declared: the response queue's output path still needs a change.
 - The scan flush takes about 18 minutes in Icarus on this netlist.
 - One mutant survives (rank_unit.sv:235, a holding register's bit inverted while its write enable is low), which
   appears equivalent but whose proof timed out.
