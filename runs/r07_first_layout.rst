@@ -94,7 +94,12 @@ To find faults before the routed database exists, groups of ``signoff run`` were
   (flow/final_names.tcl).
 - timing: every check needs extracted parasitics and stops on an unrouted database ("extraction found no routed
   net"); placement PASS.
-- gatesim and power were started and had not ended when the session landed.
+- gatesim: the bench on the synthesized and on the tree's netlist passes from each of the three random start
+  states and fails from the all-ones start, in every run, at the first check: ``BENCH FAIL: test=latency
+  cycle=0: in_credit, rsp_valid or miss_valid not low while rst_n is low``. The outputs are gated by the reset
+  synchronizers, whose flops are reset asynchronously; that those flops keep their start value of 1 until the
+  first edge in the simulation's cell models is the likely cause, and was not checked. It took 32 minutes.
+- power: needs extracted parasitics and stops on the unrouted database.
 
 The project's own simulations on the tree's netlist (written from the same database): the four-state reset
 simulation passes (in_credit, rsp_valid and miss_valid known in all 512 cycles after a 4-cycle reset, credits 8
