@@ -47,6 +47,9 @@ stopped in its first pass (run record r07), so timing with extracted parasitics,
   on M5 wiring); in r07 skew exceeded 80 ps because the lockup latches, placed at the next flop of their chain,
   arrived last. They are now placed beside the launching flop, which no tree has been measured with yet. The
   trunk's M7 layer cannot be set for one net in this OpenROAD, only its double width and spacing rule.
+- Gate-level bench (sign-off's gatesim, rehearsed on the tree's database): it passes from random start states and
+  fails from the all-ones start at its first check, with the valid and credit outputs high while `rst_n` is low;
+  the cause is not yet found (run record r07).
 - Global routing runs without the flow's repair rounds, whose hold repair took over an hour here; what routing
   leaves is to be repaired on the routed database.
 - Size: about 95,000 cells against the planned 50,000. The outline follows the measured area.
