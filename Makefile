@@ -23,10 +23,11 @@ signoff-early: $(PLACED_ODB)
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early
 
 # the whole sign-off from a clean checkout: the layout to GDS, the sign-off command in both modes at
-# SS and FF, and the project's own checks. Every check runs; the target fails if any of them failed.
+# SS and FF, with its figures written to runs/signoff.csv, and the project's own checks. Every check runs;
+# the target fails if any of them failed.
 signoff: layout check-place
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/llc_slice || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/llc_slice || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
