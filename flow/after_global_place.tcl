@@ -1,3 +1,13 @@
+# the south band binds global placement only: buffering, the clock tree and every legalization
+# after it place cells without regions, near where the global placer left them
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # scan chains, stitched now that the flops have their places
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

@@ -99,7 +99,17 @@ clock tree, with propagated clocks and the placement estimate of the wires.
      - none
      - 95,508
      - 15,100 um2 cells, 54.29% utilization
+   * - r09
+     - buffered placement and checks
+     - commit 3058ec8 with the south band held (flow of the next commit), 4
+     - -56.0
+     - -0.25
+     - none
+     - none
+     - none
+     - 95,508
+     - 15,320 um2 cells, 54.45% utilization
 
 Records: r01_first_placement.rst, r02_south_band.rst, r03_four_partitions.rst, r04_write_line_register.rst,
 r05_commit_four_partitions.rst, r06_buffered_placement.rst, r07_first_layout.rst,
-r08_response_slot.rst.
+r08_response_slot.rst, r09_south_band_fence.rst.
