@@ -808,7 +808,9 @@ module llc_tb #(
 
   // per cycle, at the falling edge: outputs are stable, inputs change for the next rising edge
   always @(negedge clk) begin
-    if (!done) begin
+    // skip the falling edge at time zero, which a gate-level run has when it starts with the clock high. Reset
+    // has not acted then, and every later falling edge follows a rising edge with rst_n low.
+    if (!done && $realtime > 0) begin
       if (!rst_n) begin
         check(in_credit === 2'b00 && rsp_valid === 1'b0 && miss_valid === 1'b0,
               "in_credit, rsp_valid or miss_valid not low while rst_n is low");
