@@ -507,3 +507,11 @@ Pipeline with registered decisions      4           92,154   18,796   22
 every setting, because the queues and the line registers alone hold about 12,000 flops (two class queues of 8
 flits of 352 bits, the response queue of 6 lines and the miss queue of 4 lines) against the plan's 13,000 flops
 for the whole slice. The outline follows the measured area, so the die is taller than the plan's 283 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3058ec8, the last change being the registered response slot. The placed timing that
+remained after it was a floorplan matter, closed in the flow by holding the queues in the south band (run record
+r09). From here an RTL change needs a reason from a timing or sign-off report, a review row or a failing test, and
+is listed below with that reason. None has been made since the freeze.

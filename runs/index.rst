@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C), with scan flops, clock gates, 5%
 derates (10% on the macros) and 35 ps of setup uncertainty. Up to r05 it is read after global placement, before any
-buffer is inserted; from r06 after buffering and detailed placement with ideal clocks, and for r07 also after the
+buffer is inserted; from r06 after buffering and detailed placement with ideal clocks, and for r07, r09 and r10 also after the
 clock tree, with propagated clocks and the placement estimate of the wires.
 
 .. list-table::
@@ -100,16 +100,26 @@ clock tree, with propagated clocks and the placement estimate of the wires.
      - 95,508
      - 15,100 um2 cells, 54.29% utilization
    * - r09
-     - buffered placement and checks
+     - buffered placement and checks; tree; a global-route trial
      - commit 3058ec8 with the south band held (flow of the next commit), 4
-     - -56.0
-     - -0.25
-     - none
-     - none
+     - -56.0 placed, -8.5 after the tree
+     - -0.25 placed, -0.02 after the tree
+     - -6.7 ps slow, -1.4 ps fast after the tree
+     - 0 in the trial (layer capacities changed)
      - none
      - 95,508
      - 15,320 um2 cells, 54.45% utilization
+   * - r10
+     - clean checkout, ``make signoff``: tree, global route, detailed route stopped after its first pass
+     - commit 9b8701e with the bench of a5ed91c, 8
+     - -239.6 placed, -8.6 after the tree
+     - -7.86 placed, -0.07 after the tree
+     - -1.3 ps slow, +4.3 ps fast after the tree
+     - 0 at global route
+     - 53,630 after the router's first pass
+     - 95,508
+     - 17,405 um2 standard cells after the tree
 
 Records: r01_first_placement.rst, r02_south_band.rst, r03_four_partitions.rst, r04_write_line_register.rst,
 r05_commit_four_partitions.rst, r06_buffered_placement.rst, r07_first_layout.rst,
-r08_response_slot.rst, r09_south_band_fence.rst.
+r08_response_slot.rst, r09_south_band_fence.rst, r10_first_pass.rst.

@@ -1,5 +1,5 @@
-r09: the south band held in global placement
-============================================
+r09: the south band held in global placement, with the tree and a global-route trial
+=====================================================================================
 
 Commit 3058ec8 with the south band of the next commit (flow/bands.tcl, flow/after_global_place.tcl), in the clone of
 r08, from the macro placement on, on 4 threads. The RTL and the synthesized netlist are those of r08.
@@ -46,6 +46,51 @@ The global placer reported a divergence in both passes and went back to its best
 timing-driven pass, against the target of 0.10), which it did not do in r08. ``make check-place`` passed: both flow
 checks and the floorplan check clean (utilization 54.45%, core 459.65 x 309.96 um, 16 chains of 1,235 and 1,236
 flops), the early sign-off run PASS (5 of 5 checks).
+
+
+Clock tree
+----------
+
+The clone went on through the clock tree on 4 threads (flow unchanged from r10): 267 gate copies, 2,037 delay
+buffers to a balance target of 539.7 ps, 7,903 hold buffers.
+
+.. code-block:: text
+
+   slow: worst setup slack -8.5 ps, total -20.6 ps, worst hold slack -6.7 ps
+   fast: worst setup slack 161.4 ps, total 0.0 ps, worst hold slack -1.4 ps
+
+The hold repair ended at its 10 ps margin; the legalization after it moved cells up to 66.6 um, which took hold
+below zero again. ``make check-clock`` with the placement estimate: flops 597.7 to 709.5 ps at SS and 382.5 to
+494.2 ps at FF, macro clock pins among them (612.4 to 695.6 ps at SS), skew 111.8 ps at both corners and in both
+modes. ``make check-cells``: hold buffers 3.38% of the standard-cell area, SLVT 6.19% of the cells.
+
+A trial that balanced each macro clock pin as a group of its own (in r10 four data macros hung on a tap buffer
+arrived 376 ps early) was run from the same placement and stopped in its repair: the repair started from 1,379
+failing endpoints, worst -188.9 ps (275 without the change), mostly ``u_data.decoded`` behind the decoders and the
+class queues' clock gate enables. The cause was not found, and the change was dropped.
+
+Global-route trial
+------------------
+
+r10's first routing pass put most of its violations on M2 (eolKeepOut, shorts, spacing). On this tree, global
+routing was run once by hand with less capacity on the lower layers (set_global_routing_layer_adjustment M2 0.60,
+M3 0.45, M4-M7 0.15, against the stock 0.25 on all):
+
+=========== ========================== ==========================
+Layer       r10, stock 0.25 (demand)   r09, trial (demand)
+=========== ========================== ==========================
+M2          692,220                    359,282
+M3          1,115,126                  857,055
+M4          574,948                    706,484
+M5          591,216                    899,245
+M6          301,947                    405,241
+M7          87,880                     238,784
+Wire        2.17 m                     2.27 m
+Time        19.4 min, 8 threads        106.6 min, 4 threads
+=========== ========================== ==========================
+
+The overflow cleared after 28 extra iterations (r10: 10). Detailed routing was not run on it, so what it saves
+there is not known; the trial is not in the flow.
 
 .. image:: r09_place.png
 

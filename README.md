@@ -6,10 +6,11 @@ the counts into way quotas at every epoch, and a miss is inserted at its partiti
 in ASAP7 for 850 MHz (1.176 ns) with 22 SRAM macros at `PARTITIONS` = 4, taking one lookup per cycle and returning a
 line every two cycles.
 
-![clock tree](runs/r07_clock_tree.png)
+![placement](runs/r09_place.png)
 
-The picture is the database of run r07 after the clock tree: the tag row at the top, the compare band, the row of
-sixteen data macros in facing pairs with the clock gap at its centre, and the south band. It is not routed yet.
+The picture is the globally placed database of run r09: the tag row at the top, the compare band, the row of sixteen
+data macros in facing pairs with the clock gap at its centre, and the south band with the response and miss queues.
+No database is routed yet.
 
 ## Targets and results
 
@@ -18,42 +19,61 @@ sixteen data macros in facing pairs with the clock gap at its centre, and the so
 | Sustained hits (bench `test=workload`) | at least 497 lines per 1000 cycles | 500.0 | `make function`, 3058ec8 |
 | Hit latency, idle pipeline (bench `test=latency`) | at most 7 cycles | 5 | `make function`, 3058ec8 |
 | Bench, coverage, mutants (`signoff run --only lock,design,bench,coverage,mutants`) | every run passes; 90% of lines and branches; mutant bars | all PASS: 11 runs; 100% of lines, 99.0% of branches; 29 of 30 mutants caught, control group 20 of 20 | `make function` rehearsal, 3058ec8 |
-| Clock period at SS after placement | worst slack no worse than -59 ps at this stage, 0 at sign-off | -239.6 ps, TNS -7.86 ns after buffering (r07 at 02de64a: -213.0 ps, -3.27 ns) | r08, 3058ec8 |
-| Clock period at SS after the tree | 0 at sign-off | -50.2 ps, TNS -0.20 ns (placement estimate) | r07, flow of b83b800 |
-| Hold at SS and FF after the tree | 0 at sign-off | +1.1 ps, +3.9 ps (placement estimate) | r07 |
-| Cell count | about 50,000 planned | 95,508 at `PARTITIONS` = 4 | r08, 3058ec8 |
-| Insertion delay | at most 350 ps | 691.6 ps slow, 514.4 ps fast (placement estimate, lockup latches last) | r07, `make check-clock` |
-| Skew | at most 80 ps | 144.6 ps slow, 158.8 ps fast (placement estimate) | r07, `make check-clock` |
-| Hold buffers | under 10% of cell area | 2.46% | r07, `make check-cells` |
-| SLVT share of cells | at most 32% | 5.30% | r07, `make check-cells` |
-| Starting utilization | 54% | 54.29% on the placed database, die 463.97 x 314.28 um | r08, 3058ec8 |
-| Global-route overflow | none | none | r07 |
+| Clock period at SS after placement | worst slack no worse than -59 ps at this stage, 0 at sign-off | -56.0 ps, TNS -0.25 ns after buffering, with the south band held (r08 without it: -239.6 ps, -7.86 ns) | r09, RTL of 3058ec8, flow of 7f3b479 |
+| Clock period at SS after the tree | 0 at sign-off | -8.5 ps, TNS -0.02 ns (placement estimate; r10 without the band: -8.6 ps, -0.07 ns) | r09 |
+| Hold at SS and FF after the tree | 0 at sign-off | -6.7 ps, -1.4 ps (placement estimate, after legalizing the hold buffers; r10: -1.3 ps, +4.3 ps) | r09 |
+| Cell count | about 50,000 planned | 95,508 at `PARTITIONS` = 4 | r08 to r10, 3058ec8 |
+| Insertion delay | at most 350 ps | 709.5 ps slow, 494.2 ps fast (placement estimate; r10: 685.9, 531.2 ps) | r09, `make check-clock` |
+| Skew | at most 80 ps | 111.8 ps slow and fast (placement estimate; r10: 375.9, 298.2 ps, four data macros hung on a tap arriving early) | r09, `make check-clock` |
+| Hold buffers | under 10% of cell area | 3.38% (7,903 buffers; r10: 1.98%) | r09, `make check-cells` |
+| SLVT share of cells | at most 32% | 6.19% (r10: 6.47%) | r09, `make check-cells` |
+| Starting utilization | 54% | 54.45% on the placed database, die 463.97 x 314.28 um | r09 |
+| Global-route overflow | none | none, 2.17 m of wire | r10 |
 | Scan flush, four-state reset simulation | every chain shifts; no control output unknown after reset | PASS, 16 chains; PASS | r07 tree's netlist, `make scan-flush`, `make xprop` |
+| Detailed routing | no violation | 53,630 after the router's first pass (141 min), stopped | r10 |
 | Static IR drop | at most 3% per rail | not run (no routed database) | |
 | DRC, LVS, antennas | clean | not routed | |
 
-The design is not signed off. No routed database, GDS or whole sign-off run exists yet: detailed routing was
-stopped in its first pass (run record r07), so timing with extracted parasitics, IR drop, DRC and LVS have no figure.
+The design is not signed off. No routed database, GDS or whole sign-off run exists yet. Run r10 took a clean
+checkout with `make signoff` through the clock tree and global routing, but the router's first pass alone took 141
+minutes and left 53,630 violations, and it was stopped (run record r10), so timing with extracted parasitics, IR
+drop, DRC and LVS have no figure.
+
+The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
 
 ## Open items
 
-- Routing: the detailed route of r07 was stopped at 20% of its first pass; the GDS, `make signoff` and the
-  hand-off views follow it.
-- Timing: after buffering the worst placed paths are the response queue's output selection, whose entry
-  registers the placer keeps at the north edge near the issue logic while the output registers stand at the south
-  edge, -239.6 ps (run record r08). The queues' entries want a region in the south band or a head entry selected a
-  cycle ahead. After r07's tree and repair the slow corner read -50.2 ps.
-- Clock: insertion delay is over the 350 ps limit at both corners with the planned trunk (flops at 468 to 530 ps
-  on M5 wiring); in r07 skew exceeded 80 ps because the lockup latches, placed at the next flop of their chain,
-  arrived last. They are now placed beside the launching flop, which no tree has been measured with yet. The
-  trunk's M7 layer cannot be set for one net in this OpenROAD, only its double width and spacing rule.
-- Gate-level bench (sign-off's gatesim, rehearsed on the tree's database): it passes from random start states and
-  fails from the all-ones start at its first check, with the valid and credit outputs high while `rst_n` is low;
-  the cause is not yet found (run record r07).
-- Global routing runs without the flow's repair rounds, whose hold repair took over an hour here; what routing
-  leaves is to be repaired on the routed database.
+- Routing: detailed routing is too slow to finish a full pass with its sign-off run in a working day; most wire and
+  nearly all violations are on M2 and M3. Less global-route capacity on M2 and M3 (0.60 and 0.45 against the stock
+  0.25, 0.15 above) halved the global router's M2 demand but took 28 extra iterations and 107 minutes to clear the
+  overflow (run record r09); its effect on detailed routing is not measured, and it is not in the flow. The GDS,
+  `make signoff`, runs/signoff.csv (written by `make signoff` with `--record`) and the hand-off views follow the
+  route.
+- Routed-database repair: flow/eco.tcl repairs setup and hold on extracted parasitics and routes again only the
+  changed nets (`make eco`, between detailed routing and fill cells). It has not run yet: no routed database exists.
+- Clock: insertion delay is over the 350 ps limit at both corners with the planned trunk (flops at 598 to 710 ps
+  slow in r09). Skew: in r10 four data macros hung on a tap buffer arrived up to 376 ps before the latest flop,
+  because the balancing took each tap's group by its mean; in r09's tree the macro pins arrived with the
+  registers (612 to 696 ps slow, skew 111.8 ps). Balancing each macro clock pin as a group of its own was tried on
+  r09's placement and dropped: the post-tree repair then started from 1,379 failing endpoints (worst -188.9 ps)
+  against 275 without it, mostly the line register behind the data macros' decoders and the class queues' clock
+  gate enables; the cause was not found. In r10 the registers alone spread 127.6 ps. The trunk's M7 layer cannot be
+  set for one net in this OpenROAD, only its double width and spacing rule.
+- Hold after the tree in r09 reads -6.7 ps slow and -1.4 ps fast: the repair reached its 10 ps margin, and the
+  legalization of 7,903 hold buffers (cells moved up to 67 um) took it back.
+- Gate-level bench: from the all-ones start the bench judged the outputs at a falling clock edge at time zero,
+  before reset could act, and failed every run. The bench now skips that edge; rerun on the tree's netlist of r07,
+  every run passes from all ones, and the latency run from three random starts. No sign-off gatesim on a final
+  netlist yet.
+- RTL assertions (in the design, not the bench) are guarded by the internal reset, whose registers start unknown:
+  from an all-ones or random start an RTL simulation fails such an assertion at the first clock edge (miss queue
+  entry written twice, response reservations out of range, class queue overflow). The sign-off's RTL bench starts
+  from zeros, and its gate-level runs have no assertions, so no sign-off check sees this. It is not changed, as the
+  RTL is frozen.
+- Global routing runs without the flow's repair rounds, whose hold repair took over an hour here.
 - Size: about 95,000 cells against the planned 50,000. The outline follows the measured area.
-- RTL freeze is not declared: the response queue's output path still needs a change.
+- The global placer reports a divergence with the south band held and falls back to its best snapshot (overflow
+  0.160 against 0.10); the placement passes its checks.
 - The scan flush takes about 18 minutes in Icarus on this netlist.
 - One mutant survives (rank_unit.sv:235, a holding register's bit inverted while its write enable is low), which
   appears equivalent but whose proof timed out.
@@ -76,7 +96,7 @@ check and `signoff run --early` on the placed database. It takes about 45 minute
 | `make function` | the sign-off command's function group: lock, design, bench, coverage, mutants |
 | `make bench`, `make bench-partitions`, `make bench-cases` | the testbench's runs with Verilator, the extra builds at other partition counts, and the deliberate RTL faults the bench must catch |
 | `make model` | the Murphi models of the protocol and the pipeline (needs the Debian package rumur; outside CI) |
-| `make layout` | the clock tree, routing, fill, final database and GDS after placement |
+| `make layout` | the clock tree, global and detailed routing, the routed-database repair (`make eco`), fill, final database and GDS after placement |
 | `make signoff` | the layout from a clean checkout, `signoff run signoff/llc_slice.toml` in both modes, and the project's own checks: scan flush, four-state reset simulation, clock budget, cell shares |
 | `make scan-flush`, `make xprop`, `make sim-cases` | the scan shift simulation through all 16 chains and the four-state reset simulation, in Icarus on the final netlist, and their bad inputs |
 | `make check-clock`, `make check-cells`, `make checks-cases` | insertion delay and skew over every flop, latch and macro clock pin at both corners in both modes; hold-buffer and SLVT shares; their bad inputs |
