@@ -39,6 +39,7 @@ $(eval $(call flow_stamp,pins,flow/floorplan.tcl flow/pins.tcl,))
 $(eval $(call flow_stamp,place,flow/after_global_place.tcl flow/scan_stitch.tcl,))
 $(eval $(call flow_stamp,cts,flow/layout.mk flow/after_clock_tree.tcl $(wildcard flow/clock_tree.tcl flow/macro_clocks.tcl),))
 $(eval $(call flow_stamp,route,flow/layout.mk,))
+$(eval $(call flow_stamp,eco,flow/layout.mk flow/eco.tcl,))
 $(eval $(call flow_stamp,final,flow/layout.mk flow/final_names.tcl,))
 .PHONY: FORCE
 FORCE:
@@ -104,6 +105,11 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# repair on the routed database with extracted parasitics, the changed nets routed again, into a
+# database of its own beside the routed one. It stands outside the layout's chain until it has run.
+$(FLOW_RESULTS)/5_2_route_repaired.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+
 # metal fill, the final database, netlist, extraction and the GDS
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -114,10 +120,11 @@ power-sources: $(FLOW_RESULTS)/2_floorplan.odb
 	BUMPS_ODB=$< BUMPS_TOML=signoff/power_sources.toml \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/bumps.tcl
 
-.PHONY: layout cts grt route
+.PHONY: layout cts grt route eco
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
+eco: $(FLOW_RESULTS)/5_2_route_repaired.odb
 layout: $(FLOW_RESULTS)/6_final.gds
 
 # the flow's own checks, then the sign-off constraint and tap checks

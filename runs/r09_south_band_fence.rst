@@ -89,8 +89,10 @@ Wire        2.17 m                     2.27 m
 Time        19.4 min, 8 threads        106.6 min, 4 threads
 =========== ========================== ==========================
 
-The overflow cleared after 28 extra iterations (r10: 10). Detailed routing was not run on it, so what it saves
-there is not known; the trial is not in the flow.
+The overflow cleared after 28 extra iterations (r10: 10). Timed with the global router's estimate it read
+-602.9 ps of setup (TNS -493 ns) and -303.0 ps of hold at SS, against -261.9 and -34.8 ps for r10's stock global
+route: in the worst hold path the spine wire west of the compare node took 274.5 ps and a delay buffer's wire
+167.1 ps. Detailed routing was not run on it. The trial is not in the flow.
 
 .. image:: r09_place.png
 

@@ -51,6 +51,22 @@ Routing
 Global routing: no overflow after 10 extra iterations, 2.17 m of wire; by the router's demand M2 30.2%, M3 38.4%,
 M4 25.9%, M5 21.2%, M6 12.8%, M7 3.7%.
 
+The global-routed database, timed afterwards in a session of its own with the flow SDC read again and propagated
+clocks:
+
+.. code-block:: text
+
+   global_routing slow: setup -261.9 ps, TNS -47286.2 ps, hold -34.8 ps
+   global_routing fast: setup 172.5 ps, TNS 0.0 ps, hold -64.7 ps
+   placement slow: setup -38.2 ps, TNS -686.3 ps, hold -58.8 ps
+   placement fast: setup 138.1 ps, TNS 0.0 ps, hold -56.6 ps
+
+The placement figures differ from the tree's own report (-8.6 and -1.3 ps) because that session timed clock wires
+on M5 (set_wire_rc -clock -layer M5) and this one on the platform's clock wire resistance. With the global
+router's wires the balance of the tree is lost: in the worst hold path the spine and tap wires and the first delay
+buffer of a chain, placed at the tap's driver and driving the wire to its gate, take 50 to 170 ps each. Repair of
+the data paths on the routed database will not mend that; the tree's long wires need their own layers or drivers.
+
 The router's first pass took 141 minutes on 8 threads (peak 29.7 GB) and ended with 53,630 violations, most on
 M2:
 

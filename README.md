@@ -22,6 +22,7 @@ No database is routed yet.
 | Clock period at SS after placement | worst slack no worse than -59 ps at this stage, 0 at sign-off | -56.0 ps, TNS -0.25 ns after buffering, with the south band held (r08 without it: -239.6 ps, -7.86 ns) | r09, RTL of 3058ec8, flow of 7f3b479 |
 | Clock period at SS after the tree | 0 at sign-off | -8.5 ps, TNS -0.02 ns (placement estimate; r10 without the band: -8.6 ps, -0.07 ns) | r09 |
 | Hold at SS and FF after the tree | 0 at sign-off | -6.7 ps, -1.4 ps (placement estimate, after legalizing the hold buffers; r10: -1.3 ps, +4.3 ps) | r09 |
+| Clock period and hold at global route | 0 at sign-off | setup -261.9 ps at SS (TNS -47.3 ns), hold -34.8 ps at SS and -64.7 ps at FF, with the global router's estimate | r10 |
 | Cell count | about 50,000 planned | 95,508 at `PARTITIONS` = 4 | r08 to r10, 3058ec8 |
 | Insertion delay | at most 350 ps | 709.5 ps slow, 494.2 ps fast (placement estimate; r10: 685.9, 531.2 ps) | r09, `make check-clock` |
 | Skew | at most 80 ps | 111.8 ps slow and fast (placement estimate; r10: 375.9, 298.2 ps, four data macros hung on a tap arriving early) | r09, `make check-clock` |
@@ -46,11 +47,16 @@ The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
 - Routing: detailed routing is too slow to finish a full pass with its sign-off run in a working day; most wire and
   nearly all violations are on M2 and M3. Less global-route capacity on M2 and M3 (0.60 and 0.45 against the stock
   0.25, 0.15 above) halved the global router's M2 demand but took 28 extra iterations and 107 minutes to clear the
-  overflow (run record r09); its effect on detailed routing is not measured, and it is not in the flow. The GDS,
+  overflow, and timed with its estimate the slow corner read -602.9 ps of setup and -303.0 ps of hold against
+  -261.9 and -34.8 ps with the stock setting (run records r09, r10); it is not in the flow. The GDS,
   `make signoff`, runs/signoff.csv (written by `make signoff` with `--record`) and the hand-off views follow the
   route.
 - Routed-database repair: flow/eco.tcl repairs setup and hold on extracted parasitics and routes again only the
-  changed nets (`make eco`, between detailed routing and fill cells). It has not run yet: no routed database exists.
+  changed nets (`make eco`, from the routed database before fill cells, into a database of its own). It has not
+  run on a routed database, since none exists, and stays outside the layout's chain until it has. Timed with the
+  global router's estimate, r10's tree read -261.9 ps of setup at SS and -64.7 ps of hold at FF (-38.2 and
+  -56.6 ps with the placement estimate and the platform's clock wire resistance), so the tree's balance does not hold once its wires
+  are routed, which repair of the data paths alone will not mend (run record r10).
 - Clock: insertion delay is over the 350 ps limit at both corners with the planned trunk (flops at 598 to 710 ps
   slow in r09). Skew: in r10 four data macros hung on a tap buffer arrived up to 376 ps before the latest flop,
   because the balancing took each tap's group by its mean; in r09's tree the macro pins arrived with the
@@ -96,7 +102,8 @@ check and `signoff run --early` on the placed database. It takes about 45 minute
 | `make function` | the sign-off command's function group: lock, design, bench, coverage, mutants |
 | `make bench`, `make bench-partitions`, `make bench-cases` | the testbench's runs with Verilator, the extra builds at other partition counts, and the deliberate RTL faults the bench must catch |
 | `make model` | the Murphi models of the protocol and the pipeline (needs the Debian package rumur; outside CI) |
-| `make layout` | the clock tree, global and detailed routing, the routed-database repair (`make eco`), fill, final database and GDS after placement |
+| `make layout` | the clock tree, global and detailed routing, fill, final database and GDS after placement |
+| `make eco` | setup and hold repair on the routed database with extracted parasitics, and the changed nets routed again (not yet run) |
 | `make signoff` | the layout from a clean checkout, `signoff run signoff/llc_slice.toml` in both modes, and the project's own checks: scan flush, four-state reset simulation, clock budget, cell shares |
 | `make scan-flush`, `make xprop`, `make sim-cases` | the scan shift simulation through all 16 chains and the four-state reset simulation, in Icarus on the final netlist, and their bad inputs |
 | `make check-clock`, `make check-cells`, `make checks-cases` | insertion delay and skew over every flop, latch and macro clock pin at both corners in both modes; hold-buffer and SLVT shares; their bad inputs |
