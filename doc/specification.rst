@@ -317,6 +317,11 @@ South band    25.9         ECC decode overflow, line register, response and miss
 South edge                 Response, miss and scan-out pins, in the middle 300 um
 ============= ============ ============================================================================
 
+The south band holds the response and miss queues by a placement group: their registers and the logic that feeds
+only them are kept in the band during global placement, and every later step places cells without regions. The
+line register is left to the placer: held in the band as well, its paths from the decoders failed. Without the group the global placer put
+part of the queue entries at the north edge (run records r08 and r09).
+
 The compare band takes whatever height the utilization leaves over the other bands. The north edge carries 376
 pins. The south edge carries 692 (322 response, 354 miss and 16 scan-out) in its middle 300 um, about 0.43 um per
 pin on the vertical layers. Every macro pin is on the left
