@@ -33,3 +33,4 @@ export MAX_ROUTING_LAYER = M7
 
 # stages after placement
 include $(FLOW_DIR)/layout.mk
+include $(FLOW_DIR)/route.mk

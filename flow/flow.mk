@@ -40,6 +40,7 @@ $(eval $(call flow_stamp,place,flow/after_global_place.tcl flow/scan_stitch.tcl,
 $(eval $(call flow_stamp,cts,flow/layout.mk flow/after_clock_tree.tcl $(wildcard flow/clock_tree.tcl flow/macro_clocks.tcl),))
 $(eval $(call flow_stamp,route,flow/layout.mk,))
 $(eval $(call flow_stamp,eco,flow/layout.mk flow/eco.tcl,))
+$(eval $(call flow_stamp,droute,flow/route.mk,))
 $(eval $(call flow_stamp,final,flow/layout.mk flow/final_names.tcl,))
 .PHONY: FORCE
 FORCE:
@@ -102,7 +103,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/droute
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # repair on the routed database with extracted parasitics, the changed nets routed again, into a
