@@ -154,3 +154,9 @@ check-place-cases: $(PLACED_ODB)
 flow-picture: $(PLACED_ODB)
 	PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=build/flow/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/picture.tcl
+
+# the routed layout, wires drawn
+.PHONY: layout-picture
+layout-picture: $(FLOW_RESULTS)/6_final.gds
+	PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=build/flow/layout.png PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/picture.tcl
