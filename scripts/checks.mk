@@ -66,6 +66,14 @@ checks-cases:
 	  CHECK_MODE=func CHECK_CORNER=slow >$$log 2>&1 && status=0 || status=$$?; \
 	echo "expect: missing.spef is missing" >> $$log; \
 	verdict $$status "clock budget with a missing SPEF" $$log; \
+	log=$(CASE_LOGS)/clock_budget_bare_trunk.log; \
+	awk 'NR == FNR { if ($$2 == "clock_trunk") id = $$1; next } /^\*D_NET / { skip = ($$2 == id) } !skip' \
+	  $(abspath $(FINAL_SPEF)) $(abspath $(FINAL_SPEF)) > $(CASE_LOGS)/bare_trunk.spef; \
+	$(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_budget.tcl RUN_LOG_NAME_STEM=case_clock_budget_bare_trunk \
+	  CHECK_ODB=$(abspath $(FINAL_ODB)) CHECK_SPEF=$(CASE_LOGS)/bare_trunk.spef CHECK_ESTIMATE= \
+	  CHECK_MODE=func CHECK_CORNER=slow >$$log 2>&1 && status=0 || status=$$?; \
+	echo "expect: clock nets have no parasitics" >> $$log; \
+	verdict $$status "clock budget with the trunk's parasitics removed" $$log; \
 	for input in $(CELL_CASES); do \
 	  log=$(CASE_LOGS)/$$(basename $$input .tcl).log; \
 	  $(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/cell_share.tcl RUN_LOG_NAME_STEM=case_$$(basename $$input .tcl) \

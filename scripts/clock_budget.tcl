@@ -94,6 +94,7 @@ if {$spef ne ""} {
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
   set bare {}
+  set unloaded {}
   foreach line [split $annotation "\n"] {
     if {[regexp {^Found \d+ } $line] || [string trim $line] eq ""} continue
     set driver [string trim $line]
@@ -111,9 +112,17 @@ if {$spef ne ""} {
     } else {
       set name ""
     }
-    if {[dict exists $clock_nets $name]} {
-      lappend bare $driver
+    if {![dict exists $clock_nets $name]} continue
+    # a clock net with no load (a tap buffer that no register chose) has no wire to extract
+    set db_net [$block findNet $name]
+    if {$db_net ne "NULL" && [llength [$db_net getITerms]] + [llength [$db_net getBTerms]] < 2} {
+      lappend unloaded $driver
+      continue
     }
+    lappend bare $driver
+  }
+  if {[llength $unloaded] > 0} {
+    puts "note: [llength $unloaded] clock nets drive nothing and have no parasitics: $unloaded"
   }
   if {[llength $bare] > 0} {
     stop "[llength $bare] clock nets have no parasitics in $spef, among them [lrange $bare 0 4]"
