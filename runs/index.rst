@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C), with scan flops, clock gates, 5%
 derates (10% on the macros) and 35 ps of setup uncertainty. Up to r05 it is read after global placement, before any
 buffer is inserted; from r06 after buffering and detailed placement with ideal clocks, and for r07, r09 and r10 also after the
-clock tree, with propagated clocks and the placement estimate of the wires.
+clock tree, with propagated clocks and the placement estimate of the wires; for r11 on the routed database with the flow's
+extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +120,18 @@ clock tree, with propagated clocks and the placement estimate of the wires.
      - 53,630 after the router's first pass
      - 95,508
      - 17,405 um2 standard cells after the tree
+   * - r11
+     - r10's checkout resumed from its global route: detailed route (one iteration), fill, final database, GDS;
+       sign-off groups on their own
+     - commit 9b8701e with the bench of a5ed91c, 15 (the routing limits of 88beb63 on the command line)
+     - -319.8 routed (extracted)
+     - -97.3 routed
+     - -23.8 ps slow, -83.5 ps fast routed (func); shift -10.4 ps fast
+     - 0 at global route
+     - 53,630 after the router's one iteration
+     - 112,617 standard cells
+     - 17,405 um2 standard cells; 79,848 um2 design area, 56%
 
 Records: r01_first_placement.rst, r02_south_band.rst, r03_four_partitions.rst, r04_write_line_register.rst,
 r05_commit_four_partitions.rst, r06_buffered_placement.rst, r07_first_layout.rst,
-r08_response_slot.rst, r09_south_band_fence.rst, r10_first_pass.rst.
+r08_response_slot.rst, r09_south_band_fence.rst, r10_first_pass.rst, r11_routing_passes.rst.

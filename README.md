@@ -6,11 +6,12 @@ the counts into way quotas at every epoch, and a miss is inserted at its partiti
 in ASAP7 for 850 MHz (1.176 ns) with 22 SRAM macros at `PARTITIONS` = 4, taking one lookup per cycle and returning a
 line every two cycles.
 
-![placement](runs/r09_place.png)
+![layout](runs/r11_layout.png)
 
-The picture is the globally placed database of run r09: the tag row at the top, the compare band, the row of sixteen
-data macros in facing pairs with the clock gap at its centre, and the south band with the response and miss queues.
-No database is routed yet.
+The picture is the routed database of run r11 (commit 9b8701e, routed with one iteration of the detailed router): the
+tag row at the top, the compare band, the row of sixteen data macros in facing pairs with the clock gap at its
+centre, and the south band with the response and miss queues. The placement of run r09, with the south band held,
+is in runs/r09_place.png.
 
 ## Targets and results
 
@@ -23,40 +24,53 @@ No database is routed yet.
 | Clock period at SS after the tree | 0 at sign-off | -8.5 ps, TNS -0.02 ns (placement estimate; r10 without the band: -8.6 ps, -0.07 ns) | r09 |
 | Hold at SS and FF after the tree | 0 at sign-off | -6.7 ps, -1.4 ps (placement estimate, after legalizing the hold buffers; r10: -1.3 ps, +4.3 ps) | r09 |
 | Clock period and hold at global route | 0 at sign-off | setup -261.9 ps at SS (TNS -47.3 ns), hold -34.8 ps at SS and -64.7 ps at FF, with the global router's estimate | r10 |
+| Clock period and hold, routed, `func` | 0 at sign-off | setup -319.8 ps at SS (TNS -97.3 ns, 1,685 endpoints), +143.0 ps at FF; hold -23.8 ps at SS, -83.5 ps at FF (401 endpoints); flow extraction, own timing sessions, before any repair on the routed database | r11, 9b8701e |
+| Clock period and hold, routed, `shift` | 0 at sign-off | setup +4,616.1 ps at SS; hold +7.5 ps at SS, -10.4 ps at FF (12 endpoints) | r11, 9b8701e |
 | Cell count | about 50,000 planned | 95,508 at `PARTITIONS` = 4 | r08 to r10, 3058ec8 |
-| Insertion delay | at most 350 ps | 709.5 ps slow, 494.2 ps fast (placement estimate; r10: 685.9, 531.2 ps) | r09, `make check-clock` |
-| Skew | at most 80 ps | 111.8 ps slow and fast (placement estimate; r10: 375.9, 298.2 ps, four data macros hung on a tap arriving early) | r09, `make check-clock` |
-| Hold buffers | under 10% of cell area | 3.38% (7,903 buffers; r10: 1.98%) | r09, `make check-cells` |
-| SLVT share of cells | at most 32% | 6.19% (r10: 6.47%) | r09, `make check-cells` |
+| Insertion delay | at most 350 ps | 628.9 ps at SS, `func`, routed with extracted wires (r09's tree, placement estimate: 709.5 ps slow, 494.2 ps fast) | r11, `make check-clock` |
+| Skew | at most 80 ps | 346.8 ps at SS, `func`, routed: data macro words 12 to 15 hung on a tap arrive from 282.1 ps, flops 504.9 to 628.9 ps (r09's tree, placement estimate: 111.8 ps) | r11, `make check-clock` |
+| Hold buffers | under 10% of cell area | 1.98% (4,722 buffers) on the final database (r09's tree: 3.38%) | r11, `make check-cells` |
+| SLVT share of cells | at most 32% | 6.47% on the final database (r09's tree: 6.19%) | r11, `make check-cells` |
 | Starting utilization | 54% | 54.45% on the placed database, die 463.97 x 314.28 um | r09 |
 | Global-route overflow | none | none, 2.17 m of wire | r10 |
 | Scan flush, four-state reset simulation | every chain shifts; no control output unknown after reset | PASS, 16 chains; PASS | r07 tree's netlist, `make scan-flush`, `make xprop` |
-| Detailed routing | no violation | 53,630 after the router's first pass (141 min), stopped | r10 |
-| Static IR drop | at most 3% per rail | not run (no routed database) | |
-| DRC, LVS, antennas | clean | not routed | |
+| Detailed routing | no violation | 53,630 after the router's one iteration (77 min on 15 threads), the flow's limit; most on M2 in the compare, tag and south bands | r11 |
+| Static IR drop | at most 3% per rail | 4.12% VDD, 4.29% VSS in the flow's own analysis (default sources, not the bump sites); the sign-off's `ir` not run | r11 |
+| Antennas | clean | the flow's check after routing: 0 nets; the sign-off's `antenna` is N/A (the kit has no antenna rules) | r11 |
+| Sign-off timing, `func` and `shift` (`signoff run --only corners,parasitics,slack,clocks,electrical`, verdict FAIL) | 0 at every corner; slew, capacitance, fanout within limits | slack OPEN: `func` setup -319.8 ps at SS (1,684 endpoints), -13.4 ps at TT; hold -35.6 ps at SS, -46.4 ps at TT, -68.4 ps at FF (167 endpoints); `shift` hold -35.6, -46.4, -67.4 ps; electrical FAIL: 2,611 slew and 20 capacitance misses at SS; clocks FAIL: clock pin slew up to 300.4 ps at TT (limit 60 ps, 164 pins), port register skew 83.4 ps at SS (limit 58.8 ps); corners and parasitics PASS | r11, 9b8701e |
+| Sign-off layout groups (`--only placement,macros,grid,routing,antenna`) | pass | placement PASS, grid PASS, macros PASS, antenna N/A (the kit has no antenna rules); routing had not ended after 30 min and was stopped | r11, 9b8701e |
+| LVS (`signoff run --only drc,lvs`) | clean | OPEN: 2,901 shorts, VDD to VSS among them; 6 of 7 items pass | r11, 9b8701e |
+| DRC | clean | not judged to the end: the deck cuts the GDS into 301 windows, 26 of which took 14 min at 3 in parallel, and the run was stopped; those 26 hold 22,471 markers, most of them via rules of the power grid's layers (V5.M6, V4.M5, V7.M8) and M4 spacing | r11, 9b8701e |
 
-The design is not signed off. No routed database, GDS or whole sign-off run exists yet. Run r10 took a clean
-checkout with `make signoff` through the clock tree and global routing, but the router's first pass alone took 141
-minutes and left 53,630 violations, and it was stopped (run record r10), so timing with extracted parasitics, IR
-drop, DRC and LVS have no figure.
+The design is not signed off, and no whole sign-off run exists yet. Run r10 took a clean checkout with `make
+signoff` through the clock tree and global routing; run r11 resumed it with the detailed router held to one
+iteration and reached a routed database and a GDS, dirty (53,630 router violations, setup -319.8 ps at SS), and
+was stopped before the whole sign-off run, which could not have ended within the working day. Groups of the
+sign-off were run on their own on it (run record r11). runs/signoff.csv is not written yet.
 
 The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
 
 ## Open items
 
-- Routing: detailed routing is too slow to finish a full pass with its sign-off run in a working day; most wire and
-  nearly all violations are on M2 and M3. Less global-route capacity on M2 and M3 (0.60 and 0.45 against the stock
-  0.25, 0.15 above) halved the global router's M2 demand but took 28 extra iterations and 107 minutes to clear the
-  overflow, and timed with its estimate the slow corner read -602.9 ps of setup and -303.0 ps of hold against
-  -261.9 and -34.8 ps with the stock setting (run records r09, r10); it is not in the flow. The GDS,
-  `make signoff`, runs/signoff.csv (written by `make signoff` with `--record`) and the hand-off views follow the
-  route.
-- Routed-database repair: flow/eco.tcl repairs setup and hold on extracted parasitics and routes again only the
-  changed nets (`make eco`, from the routed database before fill cells, into a database of its own). It has not
-  run on a routed database, since none exists, and stays outside the layout's chain until it has. Timed with the
-  global router's estimate, r10's tree read -261.9 ps of setup at SS and -64.7 ps of hold at FF (-38.2 and
-  -56.6 ps with the placement estimate and the platform's clock wire resistance), so the tree's balance does not hold once its wires
-  are routed, which repair of the data paths alone will not mend (run record r10).
+- Routing: one iteration of the detailed router takes 77 to 141 minutes (15 and 8 threads) and leaves 53,630
+  violations; its next iterations reroute every window again and were slower still (r11's second reached a tenth
+  in 8.7 min against 3.6), so the flow stops the router after one (flow/route.mk) and the routed database is dirty.
+  The markers lie in the logic bands, most in the compare band (13,012 of 43,031 listed in 25 um of height), though
+  no band's cell density is over 41%; the cell count (112,617 standard cells) and the logic's pin density set the
+  router's work, and the power grid's M2-to-M5 via stacks every 5.4 um take M3 and M4 tracks there (share not
+  measured). Less global-route capacity on M2 and M3 (0.60 and 0.45) was tried in r09 and dropped for its timing
+  (run records r09, r10, r11). The whole sign-off run and runs/signoff.csv follow a routed database that a run
+  can reach with time left for them.
+- Routed timing (r11, before any repair on the routed database): setup -319.8 ps at SS (1,685 endpoints), worst
+  on the tag row clock gates' enables, with single gates driving long wires and a launching flop clocked 169 ps
+  after the gate; hold -83.5 ps at FF on the inbound data ports (401 endpoints). flow/eco.tcl (`make eco`), the
+  repair on extracted parasitics, has still not run on a routed database, and stays outside the layout's chain
+  until it has.
+- Sign-off groups on r11 (run record r11): slew and capacitance fail (2,611 and 20 pins at SS, worst on the scan
+  enable pins of the clock gates' copies, which the tree's plan wires across the die), since no design repair runs
+  after global routing; LVS finds 2,901 shorts, VDD to VSS among them, most likely those that the router's single iteration left (it counted 5,835 on M2); the
+  DRC deck did not reach its end (26 of 301 windows), and the windows it finished show most markers on the power
+  grid's via layers (V5.M6, V4.M5, V7.M8), to be read against the deck's rules before the next pass.
 - Clock: insertion delay is over the 350 ps limit at both corners with the planned trunk (flops at 598 to 710 ps
   slow in r09). Skew: in r10 four data macros hung on a tap buffer arrived up to 376 ps before the latest flop,
   because the balancing took each tap's group by its mean; in r09's tree the macro pins arrived with the
@@ -64,7 +78,9 @@ The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
   r09's placement and dropped: the post-tree repair then started from 1,379 failing endpoints (worst -188.9 ps)
   against 275 without it, mostly the line register behind the data macros' decoders and the class queues' clock
   gate enables; the cause was not found. In r10 the registers alone spread 127.6 ps. The trunk's M7 layer cannot be
-  set for one net in this OpenROAD, only its double width and spacing rule.
+  set for one net in this OpenROAD, only its double width and spacing rule. Routed (r11, r10's tree), the flops
+  arrive at 504.9 to 628.9 ps at SS and the early macro pins from 282.1 ps (skew 346.8 ps); six tap buffers drive
+  nothing, since no register chose their tap.
 - Hold after the tree in r09 reads -6.7 ps slow and -1.4 ps fast: the repair reached its 10 ps margin, and the
   legalization of 7,903 hold buffers (cells moved up to 67 um) took it back.
 - Gate-level bench: from the all-ones start the bench judged the outputs at a falling clock edge at time zero,
