@@ -119,6 +119,7 @@ check and `signoff run --early` on the placed database. It takes about 45 minute
 | `make bench`, `make bench-partitions`, `make bench-cases` | the testbench's runs with Verilator, the extra builds at other partition counts, and the deliberate RTL faults the bench must catch |
 | `make model` | the Murphi models of the protocol and the pipeline (needs the Debian package rumur; outside CI) |
 | `make layout` | the clock tree, global and detailed routing, fill, final database and GDS after placement |
+| `make layout-picture` | the routed layout with its wires, into build/flow/layout.png |
 | `make eco` | setup and hold repair on the routed database with extracted parasitics, and the changed nets routed again (not yet run) |
 | `make signoff` | the layout from a clean checkout, `signoff run signoff/llc_slice.toml` in both modes, and the project's own checks: scan flush, four-state reset simulation, clock budget, cell shares |
 | `make scan-flush`, `make xprop`, `make sim-cases` | the scan shift simulation through all 16 chains and the four-state reset simulation, in Icarus on the final netlist, and their bad inputs |
