@@ -21,5 +21,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # margins above, and what global and detailed routing leave is repaired on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# in their place, the stage ends with a repair of slew, capacitance and setup alone on the global
+# routes' parasitics, the changed nets routed again (flow/after_global_route.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/after_global_route.tcl
+
 # the final database and netlist keep no instance under a net's name
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl

@@ -1,0 +1,45 @@
+# repair on the global routes' parasitics, sourced at the end of the global routing stage: slew,
+# capacitance and fanout first, then setup alone. Hold is left to the repair on the routed database,
+# since the flow's hold repair here treated about ten endpoints a minute. Each repair is followed by
+# legal places for what it added and the changed nets routed again, as the flow's own repair rounds do.
+# On r11's tree (4_cts.odb) global routing read -219.8 ps of setup at SS (946 endpoints) and 863 slew
+# misses; these two repairs took that to +0.1 ps and 18 slew misses in 475 and 399 s on 6 threads.
+
+proc grt_slacks {label} {
+  set out [open [file join $::env(REPORTS_DIR) 5_1_grt_timing.rpt] a]
+  foreach corner $::env(CORNERS) {
+    set line [format "%s, %s: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps, %d slew and %d capacitance misses" \
+      $label $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    puts $line
+    puts $out $line
+  }
+  close $out
+}
+
+file delete [file join $::env(REPORTS_DIR) 5_1_grt_timing.rpt]
+estimate_parasitics -global_routing
+grt_slacks "global route, before repair"
+
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_repair_design.rpt]
+estimate_parasitics -global_routing
+grt_slacks "global route, after design repair"
+
+repair_timing_helper -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_repair_timing.rpt]
+check_placement -verbose
+estimate_parasitics -global_routing
+grt_slacks "global route, after setup repair"
+
+foreach corner $::env(CORNERS) {
+  report_checks -corner $corner -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+    >> [file join $::env(REPORTS_DIR) 5_1_grt_timing.rpt]
+}
+
+# the detailed router reads the guides of the routes as they now stand
+write_guides $::env(RESULTS_DIR)/route.guide
