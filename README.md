@@ -98,7 +98,10 @@ The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
   0.160 against 0.10); the placement passes its checks.
 - The scan flush takes about 18 minutes in Icarus on this netlist.
 - One mutant survives (rank_unit.sv:235, a holding register's bit inverted while its write enable is low), which
-  appears equivalent but whose proof timed out.
+  the sign-off's proof did not decide within its time. By reading of rank_unit.sv it changes no output: the
+  pending write's set and row (write_set_q, write_row_q) are read only while write_q is high, which is only in the
+  cycle after a load, and the last write's copies take them in that same cycle; a change made while the enable is
+  low is therefore always overwritten before it is read. No test can catch it; this is reasoning, not a proof.
 - The pipeline model follows the plan's stage list; the RTL writes tags at L3 and retires MSHRs later, and that
   timing is not model-checked (doc/models.rst).
 - The protocol model holds configuration packets on a matching MSHR, which the slice does not.
