@@ -23,15 +23,24 @@ signoff-early: $(PLACED_ODB)
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early
 
 # the whole sign-off from a clean checkout: the layout to GDS, the sign-off command in both modes at
-# SS and FF, with its figures written to runs/signoff.csv, and the project's own checks. Every check runs;
-# the target fails if any of them failed.
+# SS and FF, with its figures written to runs/signoff.csv, and the project's own checks. The own checks
+# run beside the sign-off command, on two cores of the THREADS, each into its log under build/checks,
+# which is printed when it ends. Every check runs; the target fails if any of them failed.
+SIGNOFF_THREADS = $(shell echo $$(( $(THREADS) > 4 ? $(THREADS) - 2 : 2 )))
 signoff: layout check-place
+	mkdir -p build/checks
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/llc_slice || status=1; \
-	$(MAKE) --no-print-directory scan-flush || status=1; \
-	$(MAKE) --no-print-directory xprop || status=1; \
-	$(MAKE) --no-print-directory check-clock || status=1; \
-	$(MAKE) --no-print-directory check-cells || status=1; \
+	$(MAKE) --no-print-directory scan-flush > build/checks/scan_flush.log 2>&1 & flush=$$!; \
+	( own=0; \
+	  $(MAKE) --no-print-directory xprop || own=1; \
+	  $(MAKE) --no-print-directory check-clock CHECK_THREADS=1 || own=1; \
+	  $(MAKE) --no-print-directory check-cells CHECK_THREADS=1 || own=1; \
+	  exit $$own ) > build/checks/own_checks.log 2>&1 & own=$$!; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/llc_slice || status=1; \
+	wait $$flush || status=1; \
+	cat build/checks/scan_flush.log; \
+	wait $$own || status=1; \
+	cat build/checks/own_checks.log; \
 	exit $$status
 
 # the figures of runs/signoff.csv, from a whole sign-off run
