@@ -27,7 +27,8 @@ signoff-early: $(PLACED_ODB)
 # run beside the sign-off command, on two cores of the THREADS, each into its log under build/checks,
 # which is printed when it ends. Every check runs; the target fails if any of them failed.
 SIGNOFF_THREADS = $(shell echo $$(( $(THREADS) > 4 ? $(THREADS) - 2 : 2 )))
-signoff: layout check-place
+# the simulation cell models are made first, since the scan flush and the reset simulation both read them
+signoff: layout check-place $(SIM_CELLS)
 	mkdir -p build/checks
 	status=0; \
 	$(MAKE) --no-print-directory scan-flush > build/checks/scan_flush.log 2>&1 & flush=$$!; \
