@@ -82,7 +82,9 @@ runs are named by their test argument. The models are those of the chapter "Prot
        692 ps with the lockup latches under the platform's wire estimate (run record r07), and 598 to 710 ps
        with 111.8 ps of skew once the latches were placed beside their launching flop (run record r09). With the
        global router's wires the tree's balance is lost: -261.9 ps of setup at SS (run record r10). Routed and
-       extracted, r10's tree gives 504.9 to 628.9 ps at the flops and 346.8 ps of skew at SS (run record r11).
+       extracted, r10's tree gives 504.9 to 628.9 ps at the flops and 346.8 ps of skew at SS (run record r11);
+       the tree of r12 gives 546.7 to 751.7 ps with the macro clock pins among the flops, 205.0 ps of skew at
+       SS, its latest leaf the inbound port registers' (run record r12).
    * - R11
      - An early macro clock offset halves at the fast corner, so about 2,600 macro inputs still need a hold
        buffer each.

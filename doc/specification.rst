@@ -206,6 +206,11 @@ Total to the farthest flop                   415       300
 Limit                                                  350
 ============================================ ========= ================
 
+Measured on the routed and extracted database of run r12 (``make check-clock``), the tree gives 546.7 to 751.7 ps
+at the flops and 572.8 to 684.5 ps at the macro clock pins at the slow corner, 346.4 to 529.3 ps at the fast
+corner, in both modes: insertion 751.7 ps and skew 205.0 ps at SS, both over their limits. The latest leaf is that
+of the inbound port registers.
+
 The data macro clock pins are closer to the root than the south band flops and arrive early. That offset is used on
 purpose to ease hold at the macro inputs, and it counts against the skew limit. An offset of 40 ps at the slow
 corner shrinks to about 20 ps at the fast corner, because cell delays there are about half. The offset is sized at

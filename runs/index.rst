@@ -5,7 +5,7 @@ Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C)
 derates (10% on the macros) and 35 ps of setup uncertainty. Up to r05 it is read after global placement, before any
 buffer is inserted; from r06 after buffering and detailed placement with ideal clocks, and for r07, r09 and r10 also after the
 clock tree, with propagated clocks and the placement estimate of the wires; for r11 on the routed database with the flow's
-extracted parasitics.
+extracted parasitics; for r12 from the sign-off's own extraction and timing.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +131,19 @@ extracted parasitics.
      - 53,630 after the router's one iteration
      - 112,617 standard cells
      - 17,405 um2 standard cells; 79,848 um2 design area, 56%
+   * - r12
+     - ``make signoff`` from a clean checkout: design repair after the tree, slew and setup repair after global
+       route, detailed route (one iteration), GDS, the sign-off run and the project's checks
+     - commit 0050959, ab103b6 pulled in before global routing; 15 threads, sign-off at 12
+     - -468.9 routed (sign-off)
+     - -40.65 routed (sign-off)
+     - -126.7 ps slow, -132.7 ps fast routed (both modes)
+     - 0 at global route
+     - 61,754 after the router's one iteration
+     - 117,308 standard cells
+     - 17,390 um2 standard cells; 79,833 um2 design area, 56%
 
 Records: r01_first_placement.rst, r02_south_band.rst, r03_four_partitions.rst, r04_write_line_register.rst,
 r05_commit_four_partitions.rst, r06_buffered_placement.rst, r07_first_layout.rst,
-r08_response_slot.rst, r09_south_band_fence.rst, r10_first_pass.rst, r11_routing_passes.rst.
+r08_response_slot.rst, r09_south_band_fence.rst, r10_first_pass.rst, r11_routing_passes.rst,
+r12_whole_signoff.rst.

@@ -6,9 +6,9 @@ the counts into way quotas at every epoch, and a miss is inserted at its partiti
 in ASAP7 for 850 MHz (1.176 ns) with 22 SRAM macros at `PARTITIONS` = 4, taking one lookup per cycle and returning a
 line every two cycles.
 
-![layout](runs/r11_layout.png)
+![layout](runs/r12_layout.png)
 
-The picture is the routed database of run r11 (commit 9b8701e, routed with one iteration of the detailed router): the
+The picture is the routed database of run r12 (commit ab103b6, routed with one iteration of the detailed router): the
 tag row at the top, the compare band, the row of sixteen data macros in facing pairs with the clock gap at its
 centre, and the south band with the response and miss queues. The placement of run r09, with the south band held,
 is in runs/r09_place.png.
@@ -24,36 +24,41 @@ is in runs/r09_place.png.
 | Clock period at SS after the tree | 0 at sign-off | -8.5 ps, TNS -0.02 ns (placement estimate; r10 without the band: -8.6 ps, -0.07 ns) | r09 |
 | Hold at SS and FF after the tree | 0 at sign-off | -6.7 ps, -1.4 ps (placement estimate, after legalizing the hold buffers; r10: -1.3 ps, +4.3 ps) | r09 |
 | Clock period and hold at global route | 0 at sign-off | setup -261.9 ps at SS (TNS -47.3 ns), hold -34.8 ps at SS and -64.7 ps at FF, with the global router's estimate | r10 |
-| Clock period and hold, routed, `func` | 0 at sign-off | setup -319.8 ps at SS (TNS -97.3 ns, 1,685 endpoints), +143.0 ps at FF; hold -23.8 ps at SS, -83.5 ps at FF (401 endpoints); flow extraction, own timing sessions, before any repair on the routed database | r11, 9b8701e |
-| Clock period and hold, routed, `shift` | 0 at sign-off | setup +4,616.1 ps at SS; hold +7.5 ps at SS, -10.4 ps at FF (12 endpoints) | r11, 9b8701e |
+| Clock period and hold at global route, after its repair | 0 at sign-off | setup -364.7 ps at SS (TNS -20.3 ns), -29.6 ps at FF; hold -138.9 ps at SS, -130.0 ps at FF (global router's estimate; before the repair -314.0 ps and TNS -90.8 ns) | r12, ab103b6 |
+| Clock period and hold, routed, `func` (sign-off `slack`) | 0 at every corner | setup -468.9 ps at SS (808 endpoints, TNS -40.65 ns), -163.0 ps at TT, -12.4 ps at FF; hold -126.7 ps at SS (697 endpoints), -121.6 ps at TT, -132.7 ps at FF (1,569 endpoints) | r12, ab103b6 |
+| Clock period and hold, routed, `shift` (sign-off `slack`) | 0 at every corner | setup met; hold -126.7 ps at SS, -121.6 ps at TT, -132.7 ps at FF, the same inbound port registers as in `func` | r12, ab103b6 |
 | Cell count | about 50,000 planned | 95,508 at `PARTITIONS` = 4 | r08 to r10, 3058ec8 |
-| Insertion delay | at most 350 ps | 628.9 ps at SS, `func`, routed with extracted wires (r09's tree, placement estimate: 709.5 ps slow, 494.2 ps fast) | r11, `make check-clock` |
-| Skew | at most 80 ps | 346.8 ps at SS, `func`, routed: data macro words 12 to 15 hung on a tap arrive from 282.1 ps, flops 504.9 to 628.9 ps (r09's tree, placement estimate: 111.8 ps) | r11, `make check-clock` |
-| Hold buffers | under 10% of cell area | 1.98% (4,722 buffers) on the final database (r09's tree: 3.38%) | r11, `make check-cells` |
-| SLVT share of cells | at most 32% | 6.47% on the final database (r09's tree: 6.19%) | r11, `make check-cells` |
+| Insertion delay | at most 350 ps | 751.7 ps at SS, 529.3 ps at FF, both modes, routed with extracted wires; latest leaf the inbound port registers' (r11: 628.9 ps at SS) | r12, ab103b6, `make check-clock` |
+| Skew | at most 80 ps | 205.0 ps at SS, 183.0 ps at FF: flops 546.7 to 751.7 ps, macro clock pins 572.8 to 684.5 ps at SS (r11: 346.8 ps, with four data macros early) | r12, ab103b6, `make check-clock` |
+| Hold buffers | under 10% of cell area | 3.31% (7,905 buffers) on the final database (r11: 1.98%) | r12, ab103b6, `make check-cells` |
+| SLVT share of cells | at most 32% | 6.64% on the final database (r11: 6.47%) | r12, ab103b6, `make check-cells` |
 | Starting utilization | 54% | 54.45% on the placed database, die 463.97 x 314.28 um | r09 |
-| Global-route overflow | none | none, 2.17 m of wire | r10 |
-| Scan flush, four-state reset simulation | every chain shifts; no control output unknown after reset | PASS, 16 chains; PASS | r07 tree's netlist, `make scan-flush`, `make xprop` |
-| Detailed routing | no violation | 53,630 after the router's one iteration (77 min on 15 threads), the flow's limit; most on M2 in the compare, tag and south bands | r11 |
-| Static IR drop | at most 3% per rail | 4.12% VDD, 4.29% VSS in the flow's own analysis (default sources, not the bump sites); the sign-off's `ir` not run | r11 |
+| Global-route overflow | none | none, 2.17 m of wire, after 21 extra congestion iterations | r12 |
+| Scan flush, four-state reset simulation | every chain shifts; no control output unknown after reset | PASS, 16 chains; PASS | r12 final netlist, `make scan-flush`, `make xprop` |
+| Detailed routing | no violation | 61,754 after the router's one iteration (86.7 min on 15 threads), the flow's limit; most on M2 in the compare, tag and south bands (r11: 53,630) | r12 |
+| Static IR drop (sign-off `ir`, 27 bump sites) | at most 3% per rail | VDD 6.22% (at the rank register file), VSS 5.56% (the flow's own analysis with its default sources: 12.10% on VDD) | r12, ab103b6 |
+| Gate-level simulation (sign-off `gatesim`) | every run passes on the synthesized and the final netlist, from three random starts and all ones | every run passes (22 items) | r12, ab103b6 |
+| Power (sign-off `power`) | within the limits | its items pass | r12, ab103b6 |
 | Antennas | clean | the flow's check after routing: 0 nets; the sign-off's `antenna` is N/A (the kit has no antenna rules) | r11 |
-| Sign-off timing, `func` and `shift` (`signoff run --only corners,parasitics,slack,clocks,electrical`, verdict FAIL) | 0 at every corner; slew, capacitance, fanout within limits | slack OPEN: `func` setup -319.8 ps at SS (1,684 endpoints), -13.4 ps at TT; hold -35.6 ps at SS, -46.4 ps at TT, -68.4 ps at FF (167 endpoints); `shift` hold -35.6, -46.4, -67.4 ps; electrical FAIL: 2,611 slew and 20 capacitance misses at SS; clocks FAIL: clock pin slew up to 300.4 ps at TT (limit 60 ps, 164 pins), port register skew 83.4 ps at SS (limit 58.8 ps); corners and parasitics PASS | r11, 9b8701e |
-| Sign-off layout groups (`--only placement,macros,grid,routing,antenna`) | pass | placement PASS, grid PASS, macros PASS, antenna N/A (the kit has no antenna rules); routing had not ended after 30 min and was stopped | r11, 9b8701e |
-| LVS (`signoff run --only drc,lvs`) | clean | OPEN: 2,901 shorts, VDD to VSS among them; 6 of 7 items pass | r11, 9b8701e |
-| DRC | clean | not judged to the end: the deck cuts the GDS into 301 windows, 26 of which took 14 min at 3 in parallel, and the run was stopped; those 26 hold 22,471 markers, most of them via rules of the power grid's layers (V5.M6, V4.M5, V7.M8) and M4 spacing | r11, 9b8701e |
+| Sign-off timing checks, `func` and `shift` | 0 at every corner; slew, capacitance, fanout, clock slew and port skew within limits | slack OPEN (above); electrical OPEN: 859 slew misses at SS, scan_out[15] without a buffer; clocks OPEN: port register skew 141.2 ps at SS (limit 58.8 ps), clock pin slew 376.9 ps at TT (limit 60 ps), both on the inbound port registers' leaf; corners, parasitics, sdc, constrained, exceptions PASS | r12, ab103b6 |
+| Sign-off layout checks | pass | placement, grid, macros PASS; antenna N/A (the kit has no antenna rules); routing did not end (stopped after 64 minutes, below) | r12, ab103b6 |
+| LVS | clean | OPEN: 3,106 shorts, VDD to VSS among them; 6 of 7 items pass | r12, ab103b6 |
+| DRC | clean | OPEN: 22 of 25 judged rules fail (M4 bends 715, M4 spacing 610 and 702, M5 spacing 118, M6 bends 47 the most); 152,678 markers in the 21 rules that stock blocks break too are not judged | r12, ab103b6 |
 
-The design is not signed off, and no whole sign-off run exists yet. Run r10 took a clean checkout with `make
-signoff` through the clock tree and global routing; run r11 resumed it with the detailed router held to one
-iteration and reached a routed database and a GDS, dirty (53,630 router violations, setup -319.8 ps at SS), and
-was stopped before the whole sign-off run, which could not have ended within the working day. Groups of the
-sign-off were run on their own on it (run record r11). runs/signoff.csv is not written yet.
+The design is not signed off. Run r12 took a clean checkout through `make signoff`: the layout to a dirty GDS
+(61,754 router violations after the router's one iteration, 4.4 hours), then the whole sign-off command, in which
+every check but one ended (pass or open, listed above and in run record r12). The routing check was still working
+when the run was stopped to land the work within the working day, so the command wrote no report, no verdict and
+no runs/signoff.csv, and the make's own checks after it did not run; they ran by hand on the same database beside
+it (scan flush, reset simulation, clock budget, cell shares). A whole run takes about six hours here; the make now
+runs its own checks beside the sign-off command.
 
 The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
 
 ## Open items
 
 - Routing: one iteration of the detailed router takes 77 to 141 minutes (15 and 8 threads) and leaves 53,630
-  violations; its next iterations reroute every window again and were slower still (r11's second reached a tenth
+  (r11) to 61,754 (r12) violations; its next iterations reroute every window again and were slower still (r11's second reached a tenth
   in 8.7 min against 3.6), so the flow stops the router after one (flow/route.mk) and the routed database is dirty.
   The markers lie in the logic bands, most in the compare band (13,012 of 43,031 listed in 25 um of height), though
   no band's cell density is over 41%; the cell count (112,617 standard cells) and the logic's pin density set the
@@ -61,18 +66,21 @@ The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
   measured). Less global-route capacity on M2 and M3 (0.60 and 0.45) was tried in r09 and dropped for its timing
   (run records r09, r10, r11). The whole sign-off run and runs/signoff.csv follow a routed database that a run
   can reach with time left for them.
-- Routed timing (r11, before any repair on the routed database): setup -319.8 ps at SS (1,685 endpoints), worst
-  on the tag row clock gates' enables, with single gates driving long wires and a launching flop clocked 169 ps
-  after the gate; hold -83.5 ps at FF on the inbound data ports (401 endpoints). flow/eco.tcl (`make eco`), the
-  repair on extracted parasitics, has still not run on a routed database, and stays outside the layout's chain
-  until it has.
-- Sign-off groups on r11 (run record r11): slew and capacitance fail (2,611 and 20 pins at SS, worst on the scan
-  enable pins of the clock gates' copies, which the tree's plan wires across the die), since no design repair runs
-  after global routing; LVS finds 2,901 shorts, VDD to VSS among them, most likely those that the router's single iteration left (it counted 5,835 on M2); the
-  DRC deck did not reach its end (26 of 301 windows), and the windows it finished show most markers on the power
-  grid's via layers (V5.M6, V4.M5, V7.M8), to be read against the deck's rules before the next pass.
+- Routed timing (r12, sign-off): setup -468.9 ps at SS, all on the way choice behind the tag compare
+  (u_tags.l2_candidate). Its path reads +20.2 ps on the placement estimate and -364.7 ps on the global routes, so
+  the compare band's routes cost about 385 ps over the estimate that placement and the tree repair against; the
+  repair after global routing cut the total negative slack from -90.8 to -20.3 ns but did not move these
+  endpoints (run record r12). Hold misses by up to 132.7 ps on the inbound port registers, whose leaf of the tree
+  arrives about 100 ps after the other flops, in both modes. flow/eco.tcl (`make eco`), the repair on extracted
+  parasitics, has still not run on a routed database, and stays outside the layout's chain until it has.
+- Sign-off on r12: 859 pins over the slew limit at SS (r11: 2,611 and 20 over capacitance; the design repairs
+  after the tree and after global routing took the clock gate copies' enables out), and scan_out[15] meets logic
+  with no buffer; LVS finds 3,106 shorts, VDD to VSS among them, most likely those that the router's single
+  iteration left (5,992 on M2); static drop with the bump sites is 6.22% on VDD and 5.56% on VSS against 3%. The
+  drc deck's markers on via layers under wide straps (AUX.2) and on M4 end-of-line spacing, which made most of
+  r11's, are among those that the sign-off counts as stock.
 - Clock: insertion delay is over the 350 ps limit at both corners with the planned trunk (flops at 598 to 710 ps
-  slow in r09). Skew: in r10 four data macros hung on a tap buffer arrived up to 376 ps before the latest flop,
+  slow in r09; routed in r12, 546.7 to 751.7 ps, the macro clock pins among them). Skew: in r10 four data macros hung on a tap buffer arrived up to 376 ps before the latest flop,
   because the balancing took each tap's group by its mean; in r09's tree the macro pins arrived with the
   registers (612 to 696 ps slow, skew 111.8 ps). Balancing each macro clock pin as a group of its own was tried on
   r09's placement and dropped: the post-tree repair then started from 1,379 failing endpoints (worst -188.9 ps)
@@ -83,20 +91,20 @@ The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
   nothing, since no register chose their tap.
 - Hold after the tree in r09 reads -6.7 ps slow and -1.4 ps fast: the repair reached its 10 ps margin, and the
   legalization of 7,903 hold buffers (cells moved up to 67 um) took it back.
-- Gate-level bench: from the all-ones start the bench judged the outputs at a falling clock edge at time zero,
-  before reset could act, and failed every run. The bench now skips that edge; rerun on the tree's netlist of r07,
-  every run passes from all ones, and the latency run from three random starts. No sign-off gatesim on a final
-  netlist yet.
 - RTL assertions (in the design, not the bench) are guarded by the internal reset, whose registers start unknown:
   from an all-ones or random start an RTL simulation fails such an assertion at the first clock edge (miss queue
   entry written twice, response reservations out of range, class queue overflow). The sign-off's RTL bench starts
   from zeros, and its gate-level runs have no assertions, so no sign-off check sees this. It is not changed, as the
   RTL is frozen.
-- Global routing runs without the flow's repair rounds, whose hold repair took over an hour here.
+- Global routing runs without the flow's repair rounds, whose hold repair took over an hour here; its own
+  repair of slew and setup (flow/after_global_route.tcl) took 62 minutes in r12, and the router needed 21 extra
+  congestion iterations (r10: 10), so that the stage took 109 minutes.
+- The flow's own drop analysis in the final report read 12.10% on VDD in r12 against 4.12% in r11, with the same
+  grid; not traced.
 - Size: about 95,000 cells against the planned 50,000. The outline follows the measured area.
 - The global placer reports a divergence with the south band held and falls back to its best snapshot (overflow
   0.160 against 0.10); the placement passes its checks.
-- The scan flush takes about 18 minutes in Icarus on this netlist.
+- The scan flush takes about 15 to 18 minutes in Icarus on this netlist.
 - One mutant survives (rank_unit.sv:235, a holding register's bit inverted while its write enable is low), which
   the sign-off's proof did not decide within its time. By reading of rank_unit.sv it changes no output: the
   pending write's set and row (write_set_q, write_row_q) are read only while write_q is high, which is only in the
