@@ -163,7 +163,7 @@ rule lie in the compare and tag bands (x 188 to 260 um, y 213 to 305 um), where 
 densest; the markers were not mapped one by one. The clock misses are all on the one late leaf of the inbound port registers.
 
 The routing check (the router's checker afresh, then the trace of every wire) was still working through its
-tiles one at a time when the run was stopped, 64 minutes after it began, so that the work could be landed within
+tiles one at a time when the run was stopped, about 67 minutes after it began, so that the work could be landed within
 the working day; with it the sign-off command ended before writing its report, its verdict and runs/signoff.csv.
 Gate-level simulation, power, parasitics, equivalence, corners, macros, grid and the function checks pass; slack,
 electrical, clocks, ir, drc and lvs are open, each under its pending row. The make's own checks after the

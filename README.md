@@ -41,7 +41,7 @@ is in runs/r09_place.png.
 | Power (sign-off `power`) | within the limits | its items pass | r12, ab103b6 |
 | Antennas | clean | the flow's check after routing: 0 nets; the sign-off's `antenna` is N/A (the kit has no antenna rules) | r11 |
 | Sign-off timing checks, `func` and `shift` | 0 at every corner; slew, capacitance, fanout, clock slew and port skew within limits | slack OPEN (above); electrical OPEN: 859 slew misses at SS, scan_out[15] without a buffer; clocks OPEN: port register skew 141.2 ps at SS (limit 58.8 ps), clock pin slew 376.9 ps at TT (limit 60 ps), both on the inbound port registers' leaf; corners, parasitics, sdc, constrained, exceptions PASS | r12, ab103b6 |
-| Sign-off layout checks | pass | placement, grid, macros PASS; antenna N/A (the kit has no antenna rules); routing did not end (stopped after 64 minutes, below) | r12, ab103b6 |
+| Sign-off layout checks | pass | placement, grid, macros PASS; antenna N/A (the kit has no antenna rules); routing did not end (stopped after about 67 minutes, run record r12) | r12, ab103b6 |
 | LVS | clean | OPEN: 3,106 shorts, VDD to VSS among them; 6 of 7 items pass | r12, ab103b6 |
 | DRC | clean | OPEN: 22 of 25 judged rules fail (M4 bends 715, M4 spacing 610 and 702, M5 spacing 118, M6 bends 47 the most); 152,678 markers in the 21 rules that stock blocks break too are not judged | r12, ab103b6 |
 
