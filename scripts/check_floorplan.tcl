@@ -204,7 +204,7 @@ if {$synchronizer != 2} {
   fail "the reset synchronizer has $synchronizer flops, expected 2"
 }
 
-# chains: each scan_out traced back through QN or lockup Q to SI until its scan_in, every scan flop
+# chains: each scan_out traced back through its buffer and QN or lockup Q to SI until its scan_in, every scan flop
 # on one chain, lengths within one flop of each other
 set chained 0
 set lengths {}
@@ -238,6 +238,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
       set net [[$inst findITerm SI] getNet]
     } elseif {[string match DLL* $master] && [[$driver getMTerm] getName] eq "Q"} {
       set net [[$inst findITerm D] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
     } else {
       fail "chain $chain passes [$inst getName] ($master)"
       break
