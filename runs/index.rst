@@ -142,8 +142,59 @@ extracted parasitics; for r12 from the sign-off's own extraction and timing.
      - 61,754 after the router's one iteration
      - 117,308 standard cells
      - 17,390 um2 standard cells; 79,833 um2 design area, 56%
+   * - r13
+     - ``make signoff`` from a clean checkout: the layout of r12 again, figure for figure; the sign-off run
+       stopped with the session 35 minutes in; the routing check alone on r12's database (108 min)
+     - commit f73d696; 14 threads, sign-off at 12
+     - as r12 (same layout)
+     - as r12
+     - as r12
+     - 0 at global route
+     - 61,754 after the router's one iteration; the sign-off's checker 42,439 and 8,136 shorts
+     - 117,308 standard cells
+     - 17,390 um2 standard cells; 79,833 um2 design area, 56%
+   * - r13a
+     - global route trial on r12's tree: the platform's 0.25 on M2 to M7
+     - r12's 4_cts.odb, 2 threads
+     - -314.0 global route
+     - -90.8
+     - -118.8 ps slow, -114.8 ps fast
+     - 0 after 21 extra iterations
+     - not routed
+     - as r12
+     - as r12
+   * - r13b
+     - global route trial: M2 0.5, M3 0.4, the rest 0.25
+     - r12's 4_cts.odb, 2 threads
+     - not reached
+     - not reached
+     - not reached
+     - 163 tiles at iteration 25, not converged after 30; stopped
+     - not routed
+     - as r12
+     - as r12
+   * - r13c
+     - global route trial: as r13b, clock nets on M5 to M7
+     - r12's 4_cts.odb, 2 threads
+     - not reached
+     - not reached
+     - not reached
+     - 222 tiles at iteration 25; stopped
+     - not routed
+     - as r12
+     - as r12
+   * - r13d
+     - tree with long leaves split (171 buffers) and the spines at double width, then global route as r13a
+     - r12's 3_place.odb, 2 threads
+     - -372.8 global route (tree stage -27.9)
+     - -103.0
+     - -163.1 ps slow, -153.8 ps fast
+     - 0 after 25 extra iterations
+     - not routed
+     - r12's and 171 leaf buffers
+     - not recorded
 
 Records: r01_first_placement.rst, r02_south_band.rst, r03_four_partitions.rst, r04_write_line_register.rst,
 r05_commit_four_partitions.rst, r06_buffered_placement.rst, r07_first_layout.rst,
 r08_response_slot.rst, r09_south_band_fence.rst, r10_first_pass.rst, r11_routing_passes.rst,
-r12_whole_signoff.rst.
+r12_whole_signoff.rst, r13_whole_signoff.rst (r13a to r13d are its trials).

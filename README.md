@@ -41,17 +41,20 @@ is in runs/r09_place.png.
 | Power (sign-off `power`) | within the limits | its items pass | r12, ab103b6 |
 | Antennas | clean | the flow's check after routing: 0 nets; the sign-off's `antenna` is N/A (the kit has no antenna rules) | r11 |
 | Sign-off timing checks, `func` and `shift` | 0 at every corner; slew, capacitance, fanout, clock slew and port skew within limits | slack OPEN (above); electrical OPEN: 859 slew misses at SS, scan_out[15] without a buffer; clocks OPEN: port register skew 141.2 ps at SS (limit 58.8 ps), clock pin slew 376.9 ps at TT (limit 60 ps), both on the inbound port registers' leaf; corners, parasitics, sdc, constrained, exceptions PASS | r12, ab103b6 |
-| Sign-off layout checks | pass | placement, grid, macros PASS; antenna N/A (the kit has no antenna rules); routing did not end (stopped after about 67 minutes, run record r12) | r12, ab103b6 |
+| Sign-off layout checks | pass | placement, grid, macros PASS; antenna N/A (the kit has no antenna rules); routing OPEN, 4 of 47 items: no open, 8,136 shorts, 42,439 markers of the router's checker, 108 minutes alone | r12, ab103b6; routing alone on r12's database beside r13 |
 | LVS | clean | OPEN: 3,106 shorts, VDD to VSS among them; 6 of 7 items pass | r12, ab103b6 |
 | DRC | clean | OPEN: 22 of 25 judged rules fail (M4 bends 715, M4 spacing 610 and 702, M5 spacing 118, M6 bends 47 the most); 152,678 markers in the 21 rules that stock blocks break too are not judged | r12, ab103b6 |
 
 The design is not signed off. Run r12 took a clean checkout through `make signoff`: the layout to a dirty GDS
-(61,754 router violations after the router's one iteration, 4.4 hours), then the whole sign-off command, in which
-every check but one ended (pass or open, listed above and in run record r12). The routing check was still working
-when the run was stopped to land the work within the working day, so the command wrote no report, no verdict and
-no runs/signoff.csv, and the make's own checks after it did not run; they ran by hand on the same database beside
-it (scan flush, reset simulation, clock budget, cell shares). A whole run takes about six hours here; the make now
-runs its own checks beside the sign-off command.
+(61,754 router violations after the router's one iteration), then the whole sign-off command, in which every
+check but routing ended (pass or open, listed above and in run record r12). Run r13 repeated that from a clean
+checkout of f73d696 and rebuilt the same layout figure for figure, while the routing check ran alone on r12's
+database and ended open after 108 minutes (4 of 47 items: no open, 8,136 shorts, 42,439 markers). So every
+check has a result on this layout, but no single run has written the command's report, verdict and
+runs/signoff.csv: a whole `make signoff` takes over eight hours here (the layout 5 h 45 min in r13, the sign-off
+run at least two hours, its routing check waiting for slots), and r13's sign-off run was stopped with the working
+session. Its layout stays in the build folder, from which an unchanged checkout's `make signoff` goes straight to
+the sign-off run (run record r13).
 
 The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
 
@@ -64,18 +67,25 @@ The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
   no band's cell density is over 41%; the cell count (112,617 standard cells) and the logic's pin density set the
   router's work, and the power grid's M2-to-M5 via stacks every 5.4 um take M3 and M4 tracks there (share not
   measured). Less global-route capacity on M2 and M3 (0.60 and 0.45) was tried in r09 and dropped for its timing
-  (run records r09, r10, r11). The whole sign-off run and runs/signoff.csv follow a routed database that a run
-  can reach with time left for them.
+  (run records r09, r10, r11); on r12's tree, 0.5 and 0.4 overflowed six times as many tiles as the platform's
+  0.25 and did not converge in 30 iterations, and keeping clock nets on M5 to M7 as well fifteen times (r13b,
+  r13c). The global router's overflow lies in one patch at the centre of the north half, short of horizontal
+  tracks between and above the tag macros, where the rows are 17 to 43% full. The sign-off's own checker finds
+  42,439 markers and 8,136 shorts on that database, no open (r13).
 - Routed timing (r12, sign-off): setup -468.9 ps at SS, all on the way choice behind the tag compare
   (u_tags.l2_candidate). Its path reads +20.2 ps on the placement estimate and -364.7 ps on the global routes, so
   the compare band's routes cost about 385 ps over the estimate that placement and the tree repair against; the
   repair after global routing cut the total negative slack from -90.8 to -20.3 ns but did not move these
-  endpoints (run record r12). Hold misses by up to 132.7 ps on the inbound port registers, whose leaf of the tree
-  arrives about 100 ps after the other flops, in both modes. flow/eco.tcl (`make eco`), the repair on extracted
+  endpoints (run record r12); 135 ps of its miss at global route is skew between the launching and capturing
+  leaves (r13a). Hold misses by up to 132.7 ps on the inbound port registers, in both modes: one second-level
+  buffer of the tree drives 12 port registers spread over 122 by 82 um (129 ps of wire delay, 387 ps of slew at
+  SS), since the tree builder clusters small nets by load alone. Splitting every leaf over 60 um into 30 um
+  squares was tried (r13d) and read worse at global route, for reasons not yet found; it is not in the flow. flow/eco.tcl (`make eco`), the repair on extracted
   parasitics, has still not run on a routed database, and stays outside the layout's chain until it has.
-- Sign-off on r12: 859 pins over the slew limit at SS (r11: 2,611 and 20 over capacitance; the design repairs
-  after the tree and after global routing took the clock gate copies' enables out), and scan_out[15] meets logic
-  with no buffer; LVS finds 3,106 shorts, VDD to VSS among them, most likely those that the router's single
+- Sign-off on r12 and r13: 859 pins over the slew limit at SS (r11: 2,611 and 20 over capacitance; the design
+  repairs after the tree and after global routing took the clock gate copies' enables out), and scan_out[15]
+  meets logic with no buffer, since the stitching ends each chain on the last flop's functional net (a buffer of
+  its own for each scan_out waits until the sign-off run on the present layout has been made, run record r13); LVS finds 3,106 shorts, VDD to VSS among them, most likely those that the router's single
   iteration left (5,992 on M2); static drop with the bump sites is 6.22% on VDD and 5.56% on VSS against 3%. The
   drc deck's markers on via layers under wide straps (AUX.2) and on M4 end-of-line spacing, which made most of
   r11's, are among those that the sign-off counts as stock.
@@ -88,7 +98,10 @@ The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
   gate enables; the cause was not found. In r10 the registers alone spread 127.6 ps. The trunk's M7 layer cannot be
   set for one net in this OpenROAD, only its double width and spacing rule. Routed (r11, r10's tree), the flops
   arrive at 504.9 to 628.9 ps at SS and the early macro pins from 282.1 ps (skew 346.8 ps); six tap buffers drive
-  nothing, since no register chose their tap.
+  nothing, since no register chose their tap. On r12's routed database the tap buffers are reached at 245 to 336
+  ps at SS, before any local tree: the compare spine's feeds run single width on M4 and M5 (77 ps of wire, 234 and
+  253 ps of slew), and the tree is balanced to its latest group's mean with about 2,000 delay buffers, so that
+  every group arrives near the latest (run record r13).
 - Hold after the tree in r09 reads -6.7 ps slow and -1.4 ps fast: the repair reached its 10 ps margin, and the
   legalization of 7,903 hold buffers (cells moved up to 67 um) took it back.
 - RTL assertions (in the design, not the bench) are guarded by the internal reset, whose registers start unknown:
