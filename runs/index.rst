@@ -5,7 +5,7 @@ Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C)
 derates (10% on the macros) and 35 ps of setup uncertainty. Up to r05 it is read after global placement, before any
 buffer is inserted; from r06 after buffering and detailed placement with ideal clocks, and for r07, r09 and r10 also after the
 clock tree, with propagated clocks and the placement estimate of the wires; for r11 on the routed database with the flow's
-extracted parasitics; for r12 from the sign-off's own extraction and timing.
+extracted parasitics; for r12 and r14 from the sign-off's own extraction and timing.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +193,19 @@ extracted parasitics; for r12 from the sign-off's own extraction and timing.
      - not routed
      - r12's and 171 leaf buffers
      - not recorded
+   * - r14
+     - the whole sign-off run on r13's layout: ``make signoff`` in a clean checkout whose stamps matched r13's
+       build folder, so no flow stage ran; SIGNOFF OPEN, 21 checks pass, 7 open, all on the pending list
+     - commit 6be26ac (layout of f73d696); sign-off at 12 threads
+     - -468.9 routed (sign-off); placed -55.9 on r13's placed database
+     - -40.65 routed (sign-off); placed -0.28
+     - -126.7 ps slow, -132.7 ps fast routed (both modes)
+     - as r13
+     - 61,754 after the router's one iteration; the sign-off's checker 42,439 and 8,136 shorts; drc 2,773
+     - 117,308 standard cells
+     - 17,389 um2 standard cells; 56.0% utilization
 
 Records: r01_first_placement.rst, r02_south_band.rst, r03_four_partitions.rst, r04_write_line_register.rst,
 r05_commit_four_partitions.rst, r06_buffered_placement.rst, r07_first_layout.rst,
 r08_response_slot.rst, r09_south_band_fence.rst, r10_first_pass.rst, r11_routing_passes.rst,
-r12_whole_signoff.rst, r13_whole_signoff.rst (r13a to r13d are its trials).
+r12_whole_signoff.rst, r13_whole_signoff.rst (r13a to r13d are its trials), r14_signoff.rst.

@@ -17,44 +17,42 @@ is in runs/r09_place.png.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
+| Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; open routing, ir, drc, lvs, slack, clocks, electrical, all pending; not applicable frozen, antenna, rebuilt, levels, faults, record | r14, 6be26ac (r13's layout of f73d696) |
 | Sustained hits (bench `test=workload`) | at least 497 lines per 1000 cycles | 500.0 | `make function`, 3058ec8 |
 | Hit latency, idle pipeline (bench `test=latency`) | at most 7 cycles | 5 | `make function`, 3058ec8 |
 | Bench, coverage, mutants (`signoff run --only lock,design,bench,coverage,mutants`) | every run passes; 90% of lines and branches; mutant bars | all PASS: 11 runs; 100% of lines, 99.0% of branches; 29 of 30 mutants caught, control group 20 of 20 | `make function` rehearsal, 3058ec8 |
-| Clock period at SS after placement | worst slack no worse than -59 ps at this stage, 0 at sign-off | -56.0 ps, TNS -0.25 ns after buffering, with the south band held (r08 without it: -239.6 ps, -7.86 ns) | r09, RTL of 3058ec8, flow of 7f3b479 |
+| Clock period at SS after placement | worst slack no worse than -59 ps at this stage, 0 at sign-off | -55.9 ps, TNS -0.28 ns after buffering, with the south band held (r09: -56.0 ps; r08 without the band: -239.6 ps, -7.86 ns) | r13's placed database, f73d696 (run record r14) |
 | Clock period at SS after the tree | 0 at sign-off | -8.5 ps, TNS -0.02 ns (placement estimate; r10 without the band: -8.6 ps, -0.07 ns) | r09 |
 | Hold at SS and FF after the tree | 0 at sign-off | -6.7 ps, -1.4 ps (placement estimate, after legalizing the hold buffers; r10: -1.3 ps, +4.3 ps) | r09 |
 | Clock period and hold at global route | 0 at sign-off | setup -261.9 ps at SS (TNS -47.3 ns), hold -34.8 ps at SS and -64.7 ps at FF, with the global router's estimate | r10 |
-| Clock period and hold at global route, after its repair | 0 at sign-off | setup -364.7 ps at SS (TNS -20.3 ns), -29.6 ps at FF; hold -138.9 ps at SS, -130.0 ps at FF (global router's estimate; before the repair -314.0 ps and TNS -90.8 ns) | r12, ab103b6 |
-| Clock period and hold, routed, `func` (sign-off `slack`) | 0 at every corner | setup -468.9 ps at SS (808 endpoints, TNS -40.65 ns), -163.0 ps at TT, -12.4 ps at FF; hold -126.7 ps at SS (697 endpoints), -121.6 ps at TT, -132.7 ps at FF (1,569 endpoints) | r12, ab103b6 |
-| Clock period and hold, routed, `shift` (sign-off `slack`) | 0 at every corner | setup met; hold -126.7 ps at SS, -121.6 ps at TT, -132.7 ps at FF, the same inbound port registers as in `func` | r12, ab103b6 |
+| Clock period and hold at global route, after its repair | 0 at sign-off | setup -364.7 ps at SS (TNS -20.3 ns), -29.6 ps at FF; hold -138.9 ps at SS, -130.0 ps at FF (global router's estimate; before the repair -314.0 ps and TNS -90.8 ns) | r12, ab103b6; r14 (6be26ac, r13's layout) the same |
+| Clock period and hold, routed, `func` (sign-off `slack`) | 0 at every corner | setup -468.9 ps at SS (808 endpoints, TNS -40.65 ns), -163.0 ps at TT, -12.4 ps at FF; hold -126.7 ps at SS (697 endpoints), -121.6 ps at TT, -132.7 ps at FF (1,569 endpoints) | r12, ab103b6; r14 (6be26ac, r13's layout) the same |
+| Clock period and hold, routed, `shift` (sign-off `slack`) | 0 at every corner | setup met; hold -126.7 ps at SS, -121.6 ps at TT, -132.7 ps at FF, the same inbound port registers as in `func` | r12, ab103b6; r14 (6be26ac, r13's layout) the same |
 | Cell count | about 50,000 planned | 95,508 at `PARTITIONS` = 4 | r08 to r10, 3058ec8 |
-| Insertion delay | at most 350 ps | 751.7 ps at SS, 529.3 ps at FF, both modes, routed with extracted wires; latest leaf the inbound port registers' (r11: 628.9 ps at SS) | r12, ab103b6, `make check-clock` |
-| Skew | at most 80 ps | 205.0 ps at SS, 183.0 ps at FF: flops 546.7 to 751.7 ps, macro clock pins 572.8 to 684.5 ps at SS (r11: 346.8 ps, with four data macros early) | r12, ab103b6, `make check-clock` |
-| Hold buffers | under 10% of cell area | 3.31% (7,905 buffers) on the final database (r11: 1.98%) | r12, ab103b6, `make check-cells` |
-| SLVT share of cells | at most 32% | 6.64% on the final database (r11: 6.47%) | r12, ab103b6, `make check-cells` |
+| Insertion delay | at most 350 ps | 751.7 ps at SS, 529.3 ps at FF, both modes, routed with extracted wires; latest leaf the inbound port registers' (r11: 628.9 ps at SS) | r12, ab103b6; r14 the same, `make check-clock` |
+| Skew | at most 80 ps | 205.0 ps at SS, 183.0 ps at FF: flops 546.7 to 751.7 ps, macro clock pins 572.8 to 684.5 ps at SS (r11: 346.8 ps, with four data macros early) | r12, ab103b6; r14 the same, `make check-clock` |
+| Hold buffers | under 10% of cell area | 3.31% (7,905 buffers) on the final database (r11: 1.98%) | r12, ab103b6; r14 the same, `make check-cells` |
+| SLVT share of cells | at most 32% | 6.64% on the final database (r11: 6.47%) | r12, ab103b6; r14 the same, `make check-cells` |
 | Starting utilization | 54% | 54.45% on the placed database, die 463.97 x 314.28 um | r09 |
 | Global-route overflow | none | none, 2.17 m of wire, after 21 extra congestion iterations | r12 |
-| Scan flush, four-state reset simulation | every chain shifts; no control output unknown after reset | PASS, 16 chains; PASS | r12 final netlist, `make scan-flush`, `make xprop` |
+| Scan flush, four-state reset simulation | every chain shifts; no control output unknown after reset | PASS, 16 chains; PASS | r12 and r14 final netlists, `make scan-flush`, `make xprop` |
 | Detailed routing | no violation | 61,754 after the router's one iteration (86.7 min on 15 threads), the flow's limit; most on M2 in the compare, tag and south bands (r11: 53,630) | r12 |
-| Static IR drop (sign-off `ir`, 27 bump sites) | at most 3% per rail | VDD 6.22% (at the rank register file), VSS 5.56% (the flow's own analysis with its default sources: 12.10% on VDD) | r12, ab103b6 |
-| Gate-level simulation (sign-off `gatesim`) | every run passes on the synthesized and the final netlist, from three random starts and all ones | every run passes (22 items) | r12, ab103b6 |
-| Power (sign-off `power`) | within the limits | its items pass | r12, ab103b6 |
+| Static IR drop (sign-off `ir`, 27 bump sites) | at most 3% per rail | VDD 6.22% (at the rank register file), VSS 5.56% (the flow's own analysis with its default sources: 12.10% on VDD) | r12, ab103b6; r14 (6be26ac, r13's layout) the same |
+| Gate-level simulation (sign-off `gatesim`) | every run passes on the synthesized and the final netlist, from three random starts and all ones | every run passes (22 items) | r12, ab103b6; r14 (6be26ac, r13's layout) the same |
+| Power (sign-off `power`) | within the limits | its items pass | r12, ab103b6; r14 (6be26ac, r13's layout) the same |
 | Antennas | clean | the flow's check after routing: 0 nets; the sign-off's `antenna` is N/A (the kit has no antenna rules) | r11 |
-| Sign-off timing checks, `func` and `shift` | 0 at every corner; slew, capacitance, fanout, clock slew and port skew within limits | slack OPEN (above); electrical OPEN: 859 slew misses at SS, scan_out[15] without a buffer; clocks OPEN: port register skew 141.2 ps at SS (limit 58.8 ps), clock pin slew 376.9 ps at TT (limit 60 ps), both on the inbound port registers' leaf; corners, parasitics, sdc, constrained, exceptions PASS | r12, ab103b6 |
-| Sign-off layout checks | pass | placement, grid, macros PASS; antenna N/A (the kit has no antenna rules); routing OPEN, 4 of 47 items: no open, 8,136 shorts, 42,439 markers of the router's checker, 108 minutes alone | r12, ab103b6; routing alone on r12's database beside r13 |
-| LVS | clean | OPEN: 3,106 shorts, VDD to VSS among them; 6 of 7 items pass | r12, ab103b6 |
-| DRC | clean | OPEN: 22 of 25 judged rules fail (M4 bends 715, M4 spacing 610 and 702, M5 spacing 118, M6 bends 47 the most); 152,678 markers in the 21 rules that stock blocks break too are not judged | r12, ab103b6 |
+| Sign-off timing checks, `func` and `shift` | 0 at every corner; slew, capacitance, fanout, clock slew and port skew within limits | slack OPEN (above); electrical OPEN: 859 slew misses at SS, scan_out[15] without a buffer; clocks OPEN: port register skew 141.2 ps at SS (limit 58.8 ps), clock pin slew 376.9 ps at TT (limit 60 ps), both on the inbound port registers' leaf; corners, parasitics, sdc, constrained, exceptions PASS | r12, ab103b6; r14 (6be26ac, r13's layout) the same |
+| Sign-off layout checks | pass | placement, grid, macros PASS; antenna N/A (the kit has no antenna rules); routing OPEN, 4 of 47 items: no open, 8,136 shorts, 42,439 markers of the router's checker, 108 minutes alone | r12, ab103b6; r14 (6be26ac, r13's layout): 97 minutes in the whole run |
+| LVS | clean | OPEN: 3,106 shorts, VDD to VSS among them; 6 of 7 items pass | r12, ab103b6; r14 (6be26ac, r13's layout) the same |
+| DRC | clean | OPEN: 22 of 25 judged rules fail (M4 bends 715, M4 spacing 610 and 702, M5 spacing 118, M6 bends 47 the most); 152,678 markers in the 21 rules that stock blocks break too are not judged | r12, ab103b6; r14 (6be26ac, r13's layout) the same |
 
 The design is not signed off. Run r12 took a clean checkout through `make signoff`: the layout to a dirty GDS
-(61,754 router violations after the router's one iteration), then the whole sign-off command, in which every
-check but routing ended (pass or open, listed above and in run record r12). Run r13 repeated that from a clean
-checkout of f73d696 and rebuilt the same layout figure for figure, while the routing check ran alone on r12's
-database and ended open after 108 minutes (4 of 47 items: no open, 8,136 shorts, 42,439 markers). So every
-check has a result on this layout, but no single run has written the command's report, verdict and
-runs/signoff.csv: a whole `make signoff` takes over eight hours here (the layout 5 h 45 min in r13, the sign-off
-run at least two hours, its routing check waiting for slots), and r13's sign-off run was stopped with the working
-session. Its layout stays in the build folder, from which an unchanged checkout's `make signoff` goes straight to
-the sign-off run (run record r13).
+(61,754 router violations after the router's one iteration), then the sign-off command, in which every check but
+routing ended. Run r13 rebuilt the same layout figure for figure from a clean checkout of f73d696, and run r14 made
+the whole sign-off run on it from a clean checkout of 6be26ac, whose stamped flow inputs are r13's, so that make
+went straight to the sign-off (1 h 43 min). Its verdict is SIGNOFF OPEN: 21 checks pass, and routing, ir, drc,
+lvs, slack, clocks and electrical are open, each on the pending list with its figure and cause (run record r14);
+runs/signoff.csv holds its figures, as the sign-off command wrote them (`make signoff` runs it with `--record`). The layout alone takes about 5 h 45 min on this machine (r13).
 
 The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
 
