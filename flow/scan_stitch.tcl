@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 16
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -84,17 +85,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_place [list $x $y]
   }
 
-  # the chain's last flop drives scan_out in place of the tie
+  # the chain's last flop drives scan_out in place of the tie, through a buffer of its own. Its QN
+  # also feeds logic, and port buffering has already run, so the port would otherwise share that net.
   set output [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$output getNet]
   $output disconnect
-  $output connect $source
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] <= 1} {
     foreach iterm [$tie_net getITerms] {
       odb::dbInst_destroy [$iterm getInst]
     }
     odb::dbNet_destroy $tie_net
   }
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  $buffer setLocation {*}$previous_place
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  set port_net [$block findNet "scan_out\[$chain\]"]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+  } else {
+    set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+  }
+  [$buffer findITerm Y] connect $port_net
+  $output connect $port_net
   set length [llength $sequence]
   puts $report "$chain scan_in\[$chain\] scan_out\[$chain\] $length $length"
 }

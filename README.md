@@ -82,8 +82,8 @@ The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
   parasitics, has still not run on a routed database, and stays outside the layout's chain until it has.
 - Sign-off on r12 and r13: 859 pins over the slew limit at SS (r11: 2,611 and 20 over capacitance; the design
   repairs after the tree and after global routing took the clock gate copies' enables out), and scan_out[15]
-  meets logic with no buffer, since the stitching ends each chain on the last flop's functional net (a buffer of
-  its own for each scan_out waits until the sign-off run on the present layout has been made, run record r13); LVS finds 3,106 shorts, VDD to VSS among them, most likely those that the router's single
+  meets logic with no buffer, since the stitching ends each chain on the last flop's functional net (since
+  r14's sign-off the stitching gives each scan_out a buffer of its own; no layout has been built with it yet); LVS finds 3,106 shorts, VDD to VSS among them, most likely those that the router's single
   iteration left (5,992 on M2); static drop with the bump sites is 6.22% on VDD and 5.56% on VSS against 3%. The
   drc deck's markers on via layers under wide straps (AUX.2) and on M4 end-of-line spacing, which made most of
   r11's, are among those that the sign-off counts as stock.
