@@ -1,6 +1,9 @@
 # repair on the routed database (5_2_route.odb, before fill cells): timing from extracted parasitics at
 # both corners, setup and hold repaired with the flow's margins, new and moved cells legalized, and only
 # the nets that changed routed again, into 5_2_route_repaired.odb
+# It does not run in this OpenROAD (run record r14): without the global routes in memory the resizer's
+# first change crashes the global router's database callback, and with an incremental global route
+# started on the loaded database it stops at RSZ-0074, as the changed nets have no complete global route.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 

@@ -95,3 +95,36 @@ flow after placement:
                 u_tags.l2_candidate[7] -16.83, u_tags.l2_candidate[15] -16.80
 
 That is r09's -56.0 ps again, inside the stage's -59 ps, on the flow that r12 to r14 used.
+
+The routed-database repair, tried
+---------------------------------
+
+The repair on the routed database (flow/eco.tcl, ``make eco``) had never run. Beside the sign-off run it was
+tried up to, not including, its detailed routing, on a copy of r13's 5_2_route.odb in a folder of its own (eight
+threads). The flow's own extraction of that database reads:
+
+.. code-block:: text
+
+   routed, before repair, slow: worst setup slack -400.0 ps, total -48107.8 ps, worst hold slack -113.7 ps
+   routed, before repair, fast: worst setup slack -56.5 ps, total -75.5 ps, worst hold slack -148.2 ps
+
+(the sign-off's extraction: -468.9 ps, -126.7 ps and -132.7 ps). No repair move got through, in five tries:
+
+.. code-block:: text
+
+   1. as written (SPEF read, global_route -start_incremental, the flow's setup repair):
+      ERROR RSZ-0074 Failed to build tree from global routes for pin '_112859_/Y' and net '_050931_'
+      at grid (233985, 232275): found route to 1 pins, expected 2 (after RSZ-0075 makeBufferedNet warnings)
+   2. estimate_parasitics -placement with the SPEF read over it, no incremental global route:
+      Signal 11 in grt::GlobalRouter::addDirtyNet, from odb::dbITerm::disconnect in a pin swap
+   3. as 1, with estimate_parasitics -placement under the SPEF, once with the flow's setup repair and once
+      without buffering and cloning: ERROR RSZ-0074, the same net, both times
+   4. as 2, setup repair by VT swap and sizing alone:
+      Signal 11 in grt::GlobalRouter::addDirtyNet, from odb::dbInst::swapMaster in a VT swap
+
+So in this OpenROAD a database loaded after detailed routing cannot be changed by the resizer: without an
+incremental global route the global router's database callback crashes at the first change, and with one the
+resizer takes the changed nets' parasitics from global routes that the loaded database does not hold complete.
+``make eco`` stays outside the layout's chain. Hold, which the global-route stage does not repair, needs a repair
+in a session that holds the global routes (the global-route stage itself, whose hold repair took over an hour in
+r10) or global routes rebuilt on the routed database first; neither has been tried.

@@ -79,8 +79,10 @@ The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
   buffer of the tree drives 12 port registers spread over 122 by 82 um (129 ps of wire delay, 387 ps of slew at
   SS), since the tree builder clusters small nets by load alone. Splitting every leaf over 60 um into 30 um
   squares was tried (r13d) and read worse at global route, for reasons not yet found; it is not in the flow. flow/eco.tcl (`make eco`), the repair on extracted
-  parasitics, has still not run on a routed database, and stays outside the layout's chain until it has.
-- Sign-off on r12 and r13: 859 pins over the slew limit at SS (r11: 2,611 and 20 over capacitance; the design
+  parasitics, does not run in this OpenROAD: tried on r13's routed database, the resizer's first change either
+  crashed the global router's database callback or stopped at RSZ-0074 for want of complete global routes (run
+  record r14); it stays outside the layout's chain, and hold is repaired nowhere after the tree.
+- Sign-off on r12 and r14: 859 pins over the slew limit at SS (r11: 2,611 and 20 over capacitance; the design
   repairs after the tree and after global routing took the clock gate copies' enables out), and scan_out[15]
   meets logic with no buffer, since the stitching ends each chain on the last flop's functional net (since
   r14's sign-off the stitching gives each scan_out a buffer of its own; no layout has been built with it yet); LVS finds 3,106 shorts, VDD to VSS among them, most likely those that the router's single
@@ -142,7 +144,7 @@ check and `signoff run --early` on the placed database. It takes about 45 minute
 | `make model` | the Murphi models of the protocol and the pipeline (needs the Debian package rumur; outside CI) |
 | `make layout` | the clock tree, global and detailed routing, fill, final database and GDS after placement |
 | `make layout-picture` | the routed layout with its wires, into build/flow/layout.png |
-| `make eco` | setup and hold repair on the routed database with extracted parasitics, and the changed nets routed again (not yet run) |
+| `make eco` | setup and hold repair on the routed database with extracted parasitics, and the changed nets routed again (fails in this OpenROAD, run record r14) |
 | `make signoff` | the layout from a clean checkout, `signoff run signoff/llc_slice.toml` in both modes, and the project's own checks: scan flush, four-state reset simulation, clock budget, cell shares |
 | `make scan-flush`, `make xprop`, `make sim-cases` | the scan shift simulation through all 16 chains and the four-state reset simulation, in Icarus on the final netlist, and their bad inputs |
 | `make check-clock`, `make check-cells`, `make checks-cases` | insertion delay and skew over every flop, latch and macro clock pin at both corners in both modes; hold-buffer and SLVT shares; their bad inputs |
