@@ -128,3 +128,24 @@ resizer takes the changed nets' parasitics from global routes that the loaded da
 ``make eco`` stays outside the layout's chain. Hold, which the global-route stage does not repair, needs a repair
 in a session that holds the global routes (the global-route stage itself, whose hold repair took over an hour in
 r10) or global routes rebuilt on the routed database first; neither has been tried.
+
+Where the flow's own drop analysis peaks
+----------------------------------------
+
+The flow's final report reads 12.10% on VDD with its default sources, against the sign-off's 6.22% with the bump
+sites. OpenROAD's analyze_power_grid was run again on r13's final database at SS (the flow's SPEF, the locked
+macro powers of 6, 3 and 2 mW set per macro, two threads), writing every node's voltage. The bump settings given to
+it (a 100 by 50 um array, bump sizes of 1 and 20 um) changed nothing, so it used its default sources:
+
+.. code-block:: text
+
+   net  nodes     average drop   worst drop                      nodes over 3% (18.9 mV)
+   VDD  348,968   3.10 mV        76.7 mV, M1 at (155.14, 273.51)  512, in x 154 to 335 um, y 222 to 302 um
+   VSS  348,968   2.76 mV        73.5 mV, M1 at (155.14, 273.78)  682, in x 154 to 335 um, y 40 to 301 um
+
+The grid as a whole drops 3 mV on average; the worst nodes are one rail pair at the west end of a row segment
+that starts 1.1 um east of the first tag macro (u_tags.g_bank[0], x 120.10 to 153.35 um), falling from 76.7 to
+59.8 and 40.1 mV within 2.4 um along the rail, and the rest over 3% lie in the rows between the tag macros and
+the compare band below them. That points at the M1 rails' connection to the straps above near the macro edges,
+not at the M7 to M9 mesh; the sign-off's own worst points (the rank register file for VDD, the south band for
+VSS) were not traced this way.
