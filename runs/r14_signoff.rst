@@ -129,23 +129,35 @@ resizer takes the changed nets' parasitics from global routes that the loaded da
 in a session that holds the global routes (the global-route stage itself, whose hold repair took over an hour in
 r10) or global routes rebuilt on the routed database first; neither has been tried.
 
-Where the flow's own drop analysis peaks
-----------------------------------------
+Where the static drop lies
+--------------------------
 
-The flow's final report reads 12.10% on VDD with its default sources, against the sign-off's 6.22% with the bump
-sites. OpenROAD's analyze_power_grid was run again on r13's final database at SS (the flow's SPEF, the locked
-macro powers of 6, 3 and 2 mW set per macro, two threads), writing every node's voltage. The bump settings given to
-it (a 100 by 50 um array, bump sizes of 1 and 20 um) changed nothing, so it used its default sources:
+The flow's final report reads 12.10% on VDD, the sign-off 6.22%. OpenROAD's analyze_power_grid was run again on
+r13's final database at SS (the flow's SPEF, the locked macro powers of 6, 3 and 2 mW set per macro, the other
+cells' power from the flow's default activity, 235 mW in all against the sign-off's 200 mW from the workload;
+three threads), writing every node's voltage, in three set-ups:
 
 .. code-block:: text
 
-   net  nodes     average drop   worst drop                      nodes over 3% (18.9 mV)
-   VDD  348,968   3.10 mV        76.7 mV, M1 at (155.14, 273.51)  512, in x 154 to 335 um, y 222 to 302 um
-   VSS  348,968   2.76 mV        73.5 mV, M1 at (155.14, 273.78)  682, in x 154 to 335 um, y 40 to 301 um
+   feeds                                 M8, M9 straps   VDD average / worst     VSS average / worst
+   the flow's pins: every M9 strap       1.6 um          2.6 mV / 76.7 mV        2.3 mV / 73.5 mV
+   the 27 + 27 bump sites of             1.6 um          32.4 mV / 97.3 mV       27.6 mV / 91.8 mV
+     power.sources, 1.6 um squares
+   the same bump sites                   4.0 um          13.8 mV / 81.7 mV       14.1 mV / 80.3 mV
 
-The grid as a whole drops 3 mV on average; the worst nodes are one rail pair at the west end of a row segment
-that starts 1.1 um east of the first tag macro (u_tags.g_bank[0], x 120.10 to 153.35 um), falling from 76.7 to
-59.8 and 40.1 mV within 2.4 um along the rail, and the rest over 3% lie in the rows between the tag macros and
-the compare band below them. That points at the M1 rails' connection to the straps above near the macro edges,
-not at the M7 to M9 mesh; the sign-off's own worst points (the rank register file for VDD, the south band for
-VSS) were not traced this way.
+(the supply taken as 0.7 V with the bump sites, as in the sign-off; 0.63 V with the flow's pins). The flow's own
+figure feeds the whole length of every M9 strap, since its VDD and VSS pins are the M9 straps, so it sees none of
+the spreading from the bumps. With the bump sites every node is at least 18.7 mV down on VDD and the median is
+33.0 mV; in the sign-off's own voltages (its run in r14) the VDD nodes lie 15.6 to 43.5 mV down, median 29.4 mV,
+and VSS 7.8 to 38.9 mV, median 22.7 mV. The drop is thus spread over the whole die, not local. Widening the M8 and
+M9 straps from 1.6 to 4.0 um (added on the final database beside each strap, away from its partner rail, with no
+via added) took the VDD average from 32.4 to 13.8 mV and the nodes over 3% of 0.7 V from 346,237 of 348,968 to
+42,409: the M8 and M9 straps carry more than half of the drop.
+
+The worst node in this analysis, 76.7 to 97.3 mV on the rails at (155.14, 273.51) um beside the first tag macro
+(the wire buffer wire48966), reads 25.1 mV in the sign-off's voltages, below its median: that peak comes from the
+power that the flow's default activity gives the cells there, not from the grid.
+
+The grid's M8 and M9 straps (flow/pdn.tcl: 1.6 um wide, 0.4 um apart, every 21.6 um) are not changed here: wider
+straps meet the kit's wide-metal spacing and minimum-cut rules, which only a rebuilt grid and the sign-off's drc
+check can judge.

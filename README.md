@@ -113,10 +113,11 @@ The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
   repair of slew and setup (flow/after_global_route.tcl) took 62 minutes in r12, and the router needed 21 extra
   congestion iterations (r10: 10), so that the stage took 109 minutes.
 - The flow's own drop analysis in the final report read 12.10% on VDD in r12 against 4.12% in r11, with the same
-  grid. Run again on r13's final database (run record r14), it averages 3.1 mV and peaks at 76.7 mV on one M1 rail
-  pair at the west end of a row segment beside the first tag macro; its nodes over 3% lie in the rows between the
-  tag macros and the compare band, which points at the rails' connection to the straps near macro edges. The
-  sign-off's worst points (rank register file, south band) have not been traced so.
+  grid. Its VDD and VSS pins are the M9 straps, so it feeds every strap along its length and sees none of the
+  spreading from the bumps; its peak, on a wire buffer beside the first tag macro, reads below the median in the
+  sign-off's analysis. With the bump sites as feeds the drop is spread over the whole die (sign-off: VDD nodes 15.6
+  to 43.5 mV down, median 29.4 mV), and widening the M8 and M9 straps from 1.6 to 4.0 um on the final database
+  halved the average in an analysis of the project's own (run record r14); the grid is not yet changed.
 - Size: about 95,000 cells against the planned 50,000. The outline follows the measured area.
 - The global placer reports a divergence with the south band held and falls back to its best snapshot (overflow
   0.160 against 0.10); the placement passes its checks.
