@@ -365,7 +365,7 @@ M1, M2           0.018       0.54         Rails along every row
 M5               0.12        5.4          Straps over cells and macros, to the M4 macro pins
 M6               0.288       5.4          Straps
 M7               0.544       10.8         Straps
-M8, M9           1.6         21.6         Straps, M9 taking the bumps
+M8, M9           2.0         10.8         Straps, M9 taking the bumps
 ================ =========== ============ ============================================
 
 The tile's bump array is taken as a 50 um grid over the slice with VDD and VSS alternating as a checkerboard, so

@@ -144,6 +144,7 @@ three threads), writing every node's voltage, in three set-ups:
    the 27 + 27 bump sites of             1.6 um          32.4 mV / 97.3 mV       27.6 mV / 91.8 mV
      power.sources, 1.6 um squares
    the same bump sites                   4.0 um          13.8 mV / 81.7 mV       14.1 mV / 80.3 mV
+   the same bump sites                   5.6 um          11.5 mV / 79.1 mV       not run
 
 (the supply taken as 0.7 V with the bump sites, as in the sign-off; 0.63 V with the flow's pins). The flow's own
 figure feeds the whole length of every M9 strap, since its VDD and VSS pins are the M9 straps, so it sees none of
@@ -158,6 +159,10 @@ The worst node in this analysis, 76.7 to 97.3 mV on the rails at (155.14, 273.51
 (the wire buffer wire48966), reads 25.1 mV in the sign-off's voltages, below its median: that peak comes from the
 power that the flow's default activity gives the cells there, not from the grid.
 
-The grid's M8 and M9 straps (flow/pdn.tcl: 1.6 um wide, 0.4 um apart, every 21.6 um) are not changed here: wider
-straps meet the kit's wide-metal spacing and minimum-cut rules, which only a rebuilt grid and the sign-off's drc
-check can judge.
+Straps of 5.6 um gained little over 4.0 um, so the rest of the drop lies below M8. The widened shapes of the trial
+break the kit's limit of 2.0 um for M8 and M9 (pdngen: "[ERROR PDN-0107] Width (4.0000 um) specified for layer M8
+is greater than maximum width (2.0000 um)" on a first try), so the trial judges conductance only. After it, the
+grid (flow/pdn.tcl) gives each rail two 2.0 um straps on M8 and on M9 every 21.6 um (pitch 10.8 um), 1.0 um from
+the other rail's, the kit's spacing for wires over 1 um wide: the trial's 4.0 um of metal per rail, with twice the
+crossings for vias. The bump sites of power.sources were written again from the new floorplan. No layout has been
+built with this grid yet: the sign-off's ir, grid and drc checks judge it on the next one.

@@ -117,7 +117,8 @@ The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
   spreading from the bumps; its peak, on a wire buffer beside the first tag macro, reads below the median in the
   sign-off's analysis. With the bump sites as feeds the drop is spread over the whole die (sign-off: VDD nodes 15.6
   to 43.5 mV down, median 29.4 mV), and widening the M8 and M9 straps from 1.6 to 4.0 um on the final database
-  halved the average in an analysis of the project's own (run record r14); the grid is not yet changed.
+  halved the average in an analysis of the project's own (run record r14). The grid now gives each rail two 2.0 um
+  straps on M8 and M9 every 21.6 um (the kit's widest is 2.0 um); no layout has been built with it yet.
 - Size: about 95,000 cells against the planned 50,000. The outline follows the measured area.
 - The global placer reports a divergence with the south band held and falls back to its best snapshot (overflow
   0.160 against 0.10); the placement passes its checks.
