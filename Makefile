@@ -48,9 +48,9 @@ signoff: layout check-place $(SIM_CELLS)
 signoff-record: layout
 	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/llc_slice
 
-# the function checks beside the flow through global placement and its checks
+# the function checks and the random starts beside the flow through global placement and its checks
 ci:
-	$(MAKE) -j 2 function THREADS=6 check-place FLOW_THREADS=8
+	$(MAKE) -j 3 function THREADS=6 random-start TB_JOBS=2 check-place FLOW_THREADS=8
 
 clean:
 	rm -rf build/*

@@ -524,4 +524,9 @@ RTL freeze
 The RTL is frozen at commit 3058ec8, the last change being the registered response slot. The placed timing that
 remained after it was a floorplan matter, closed in the flow by holding the queues in the south band (run record
 r09). From here an RTL change needs a reason from a timing or sign-off report, a review row or a failing test, and
-is listed below with that reason. None has been made since the freeze.
+is listed below with that reason.
+
+One change has been made since, for a failing test: the design's assertions wait until their module has been in
+reset, in simulation alone, so that a run from an all-ones or random start is clean (``make random-start``). The
+data array's access check moved into the issue logic, which has the reset. Synthesis reads neither change and
+gives the same netlist, apart from source line attributes.

@@ -199,10 +199,4 @@ module data_array
   assign decoded = line_q;
   assign word_uncorrectable = line_uncorrectable_q;
 
-  // one access a cycle
-  always_ff @(posedge clk) begin
-    assert (32'(l2_read) + 32'(l3_read) + 32'(l4_write) <= 1)
-      else $error("data array accessed twice in one cycle");
-  end
-
 endmodule

@@ -206,12 +206,20 @@ module in_port
     assign head_be[f] = queue_be[head_q[0][2:0] + 3'(f)];
   end
 
+`ifndef SYNTHESIS
+  // the registers start unknown in simulation, so the checks wait for a reset of this module
+  logic reset_seen = 1'b0;
+
   // queue bounds
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (tail_q[0] - head_q[0] <= 4'(DEPTH) && tail_q[1] - head_q[1] <= 4'(DEPTH))
         else $error("class queue overflow");
     end
   end
+`endif
 
 endmodule

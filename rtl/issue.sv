@@ -707,9 +707,16 @@ module issue
 
   assign data_uncorrectable = (l4_read_hit_q | l4_merge_q | l5_victim_q) & (|word_uncorrectable);
 
-  // reservation bounds
+`ifndef SYNTHESIS
+  // the registers start unknown in simulation, so the checks wait for a reset of this module
+  logic reset_seen = 1'b0;
+
+  // reservation bounds, and one data array access a cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (rsp_available_q <= 4'(RSP_SLOTS))
         else $error("response reservations out of range");
       assert (miss_available_q <= 3'(MISS_SLOTS))
@@ -724,7 +731,10 @@ module issue
         else $error("miss queue reservation underflow");
       assert (!(mshr_take && mshr_available_q == 5'd0))
         else $error("MSHR reservation underflow");
+      assert (32'(l2_read) + 32'(l3_read) + 32'(l4_write) <= 1)
+        else $error("data array accessed twice in one cycle");
     end
   end
+`endif
 
 endmodule

@@ -216,9 +216,16 @@ module miss_queue
   assign be = be_out_q;
   assign freed = freed_q;
 
+`ifndef SYNTHESIS
+  // the registers start unknown in simulation, so the checks wait for a reset of this module
+  logic reset_seen = 1'b0;
+
   // bounds
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!push_valid || count < POINTER_BITS'(DEPTH))
         else $error("miss queue overflow");
       assert (!(complete_valid && push_valid && complete_index_q == tail_q[INDEX_BITS-1:0]))
@@ -227,5 +234,6 @@ module miss_queue
         else $error("miss credits above the receiver depth");
     end
   end
+`endif
 
 endmodule

@@ -151,9 +151,16 @@ module mshr
 
   assign busy = valid_q;
 
+`ifndef SYNTHESIS
+  // the registers start unknown in simulation, so the checks wait for a reset of this module
+  logic reset_seen = 1'b0;
+
   // one entry per line, and no join into a retiring entry
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       for (int i = 0; i < MSHRS; i++) begin
         for (int j = i + 1; j < MSHRS; j++) begin
           assert (!(valid_q[i] && valid_q[j] && line_q[i] == line_q[j]))
@@ -172,5 +179,6 @@ module mshr
         else $error("MSHR joined beyond its targets");
     end
   end
+`endif
 
 endmodule

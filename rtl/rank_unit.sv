@@ -252,8 +252,15 @@ module rank_unit
     end
   end
 
+`ifndef SYNTHESIS
+  // the registers start unknown in simulation, so the checks wait for a reset of this module
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!write_q || &written)
         else $error("rank row written is not a permutation");
       assert (!(l2_valid && l2_insert && l2_load && l2_set == l1_set))
@@ -262,5 +269,6 @@ module rank_unit
         else $error("rank row read and written in one cycle");
     end
   end
+`endif
 
 endmodule

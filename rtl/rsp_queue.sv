@@ -247,14 +247,22 @@ module rsp_queue
   // output registers in the south band
   assign freed = freed_q;
 
+`ifndef SYNTHESIS
+  // the registers start unknown in simulation, so the checks wait for a reset of this module
+  logic reset_seen = 1'b0;
+
   // bounds
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!push_valid_q || 32'(count_q) + 32'(push_count_q) <= DEPTH)
         else $error("response queue overflow");
       assert (credit_q <= 5'(CREDITS))
         else $error("response credits above the receiver depth");
     end
   end
+`endif
 
 endmodule

@@ -262,12 +262,20 @@ module tag_array
     l3_victim_dirty <= victim_dirty;
   end
 
+`ifndef SYNTHESIS
+  // the registers start unknown in simulation, so the checks wait for a reset of this module
+  logic reset_seen = 1'b0;
+
   // port sharing
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert ((bank_read & bank_write) == 4'b0000)
         else $error("tag bank read and written in one cycle");
     end
   end
+`endif
 
 endmodule

@@ -89,9 +89,6 @@ module umon #(
       .write_data (macro_write_data),
       .read_data  (macro_read_data[s])
     );
-
-    // the read port and the write-back never meet because the macro stays busy until its write
-    assert property (@(posedge clk) disable iff (!rst_n) !(read_select[s] && write_select[s]));
   end
 
   assign macro_write_data = clear_write ? '0 : stage2_data;
@@ -202,7 +199,21 @@ module umon #(
 
   assign counters = counter_q;
 
+`ifndef SYNTHESIS
+  // the registers start unknown in simulation, so the checks wait for a reset of this module
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the read port and the write-back never meet because the macro stays busy until its write
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (read_select & write_select) == '0);
+
   // one partition's accesses are at least three cycles apart, so the read of a counter never misses its write
-  assert property (@(posedge clk) disable iff (!rst_n) !(stage2_commit && stage2_hit && stage3_count && stage2_index == stage3_index));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(stage2_commit && stage2_hit && stage3_count && stage2_index == stage3_index));
+`endif
 
 endmodule

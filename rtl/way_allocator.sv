@@ -118,8 +118,19 @@ module way_allocator #(
   assign epoch_done = run & last;
   assign quota_update = run & last & allocating_q & monitored;
 
+`ifndef SYNTHESIS
+  // the registers start unknown in simulation, so the checks wait for a reset of this module
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one winner a step, and always one while ways are left
-  assert property (@(posedge clk) disable iff (!rst_n) (win & (win - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !step || (|win));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (win & (win - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !step || (|win));
+`endif
 
 endmodule

@@ -104,11 +104,11 @@ The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
   every group arrives near the latest (run record r13).
 - Hold after the tree in r09 reads -6.7 ps slow and -1.4 ps fast: the repair reached its 10 ps margin, and the
   legalization of 7,903 hold buffers (cells moved up to 67 um) took it back.
-- RTL assertions (in the design, not the bench) are guarded by the internal reset, whose registers start unknown:
-  from an all-ones or random start an RTL simulation fails such an assertion at the first clock edge (miss queue
-  entry written twice, response reservations out of range, class queue overflow). The sign-off's RTL bench starts
-  from zeros, and its gate-level runs have no assertions, so no sign-off check sees this. It is not changed, as the
-  RTL is frozen.
+- RTL assertions (in the design, not the bench) open only once their module has been in reset. The flag that
+  holds them back exists in simulation alone, because the flops of the reset distribution start unknown and can
+  leave the internal reset released for the first edges of a run. `make random-start` runs five bench tests from
+  an all-ones start and from four random starts with these assertions on, in CI, and is clean; `make
+  random-start-cases` shows it failing with the old guard. The sign-off's own RTL bench still starts from zeros.
 - Global routing runs without the flow's repair rounds, whose hold repair took over an hour here; its own
   repair of slew and setup (flow/after_global_route.tcl) took 62 minutes in r12, and the router needed 21 extra
   congestion iterations (r10: 10), so that the stage took 109 minutes.
