@@ -9,10 +9,12 @@ CONFIG := signoff/llc_slice.toml
 all: place
 
 include flow/flow.mk
+include flow/handoff.mk
 include tb/tb.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/sim.mk
+include scripts/integration.mk
 
 # lock, design, bench, coverage and mutants, as in CI
 function:
@@ -36,6 +38,7 @@ signoff: layout check-place $(SIM_CELLS)
 	  $(MAKE) --no-print-directory xprop || own=1; \
 	  $(MAKE) --no-print-directory check-clock CHECK_THREADS=1 || own=1; \
 	  $(MAKE) --no-print-directory check-cells CHECK_THREADS=1 || own=1; \
+	  $(MAKE) --no-print-directory handoff HANDOFF_THREADS=1 || own=1; \
 	  exit $$own ) > build/checks/own_checks.log 2>&1 & own=$$!; \
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/llc_slice || status=1; \
 	wait $$flush || status=1; \

@@ -153,7 +153,28 @@ check and `signoff run --early` on the placed database. It takes about 45 minute
 | `make signoff` | the layout from a clean checkout, `signoff run signoff/llc_slice.toml` in both modes, and the project's own checks: scan flush, four-state reset simulation, clock budget, cell shares |
 | `make scan-flush`, `make xprop`, `make sim-cases` | the scan shift simulation through all 16 chains and the four-state reset simulation, in Icarus on the final netlist, and their bad inputs |
 | `make check-clock`, `make check-cells`, `make checks-cases` | insertion delay and skew over every flop, latch and macro clock pin at both corners in both modes; hold-buffer and SLVT shares; their bad inputs |
-| `make power-sources` | the bump sites for the static drop analysis, written into signoff/power_sources.toml |
+| `make power-sources`, `make check-power-sources` | the bump sites for the static drop analysis, written into signoff/power_sources.toml; the check (part of `make check-place`) fails when the committed file is not the floorplan's |
+| `make random-start`, `make random-start-cases` | five bench tests from an all-ones start and four random starts with the design's assertions on (in CI); the old assertion guard must fail them |
+| `make handoff`, `make check-handoff`, `make check-handoff-cases` | the tile integrator's views from the final database into build/handoff (also run by `make signoff`), the check of the Liberty models against the flat netlist, and its bad input |
+| `make clock-pins RUN_NAME=<run>`, `make clock-pins-cases` | every macro clock pin's insertion against the flops that launch into and capture from it, at SS and FF in mode `func`, from the sign-off's SPEF, written into the generated section of doc/integration.rst; its bad inputs |
+
+Hand-off views, written by `make handoff` into build/handoff (`HANDOFF_FROM` names another results folder):
+
+| File | View |
+|---|---|
+| llc_slice.gds | layout, with the kit's macros as the flow draws them |
+| llc_slice.lef | abstract: signal pins on M5 at the north and south edges, VDD and VSS on the M8 and M9 straps, obstructions over M1 to M7 |
+| llc_slice_SS.lib, llc_slice_FF.lib | timing model of mode `func`, without derates or clock uncertainty, each corner written in a session of its own |
+| llc_slice.v, llc_slice_final.v | netlist without fill, decap and tap cells, and with every instance |
+| llc_slice_SS.spef, llc_slice_TT.spef, llc_slice_FF.spef | parasitics with the sign-off's extraction rules, one rule set for all three corners |
+| llc_slice_func.sdc, llc_slice_shift.sdc | constraints of each mode as signed off |
+
+`make check-handoff` reads the abstract and both models back, times a one-instance wrapper against each model and
+compares every port's setup, hold and clock-to-output with the flat netlist and its SPEF, within 5% or 5 ps. On r13's
+layout it fails at `scan_in[3]`, `scan_in[5]` (setup and hold, 7 to 18 ps) and, at FF, `in_data[130]` (setup,
++13.5 ps): those inputs reach input buffers placed far from their pins, and the model gives the tile's driver that
+wire as one lumped capacitance. The model has no earliest clock-to-output table, so hold at the receiver reads up to
+329 ps optimistic (`miss_valid`, SS), and `rst_n` comes out as a setup arc that counts the clock latency.
 
 Tools: the `signoff` command (version 1.6d), OpenROAD-flow-scripts with its asap7 platform, Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 and, for the models, rumur.
