@@ -178,44 +178,57 @@ and not of a separate macro tree. The insertion delay must be at most 350 ps and
 every flop and macro clock pin, in both modes and at both corners. The port registers sit near the mean arrival,
 because the port budgets are counted from it.
 
-The tree is planned and not left to the stock builder. An M7 trunk at double width and double spacing runs from the
-north pin down the central gap of the data row to a spine in the south band. A second spine runs above the data row
-and reaches the 16 data macro clock pins at the top of the row. The north band, the tag row and the compare band
-are served from the top of the trunk.
+The tree is planned and not left to the stock builder. Its upper part is built by the flow as fixed buffers, and
+the stock builder adds the levels below it.
+
+- A root buffer stands at the ``clk`` pin. Its feed runs through one repeater in the compare band to a branch
+  point halfway between the two tap rows, in the channel of the fourth data pair, the channel with rows nearest
+  the middle of the die.
+- From the branch point one feed runs north to the hub of the north tap row, in the middle of the compare band,
+  and one runs south to the hub of the south tap row, in the middle of the south band. Both are 133 um long, so
+  north and south arrive together by construction, and the southern one crosses the data row in one segment.
+- Each hub drives two half buffers, a quarter of the core width to each side. Every half buffer is thus reached
+  from the branch point through the same two stages and the same 133 + 115 um of wire.
+- Below each half buffer the stock builder reaches the clock gates of its half and two level buffers, one for the
+  plain flops of each quarter. A level buffer stands at the centre of its flops, where a clock gate would stand,
+  so that plain and gated flops pass the same number of stages. Below the gates and the level buffers the builder
+  clusters the flops into leaves of at most 30 flops within 30 um, about 30 fF at the slow corner. No delay
+  buffers are added to balance one group against another.
+- A clock gate is cloned for every quarter that holds at least 8 of its registers, and smaller groups join the
+  gate's nearest quarter on the same side of the data row. Each copy is placed at the centre of its registers and
+  sized for them (``ICGx2`` up to 16 flops, ``ICGx3`` up to 48, ``ICGx5`` above).
+- The macro clock pins leave the net before the tree is built. Each gets a buffer of its own beside the nearest
+  leaf buffer of the plain flops, driven from the same parent, so that it arrives with that leaf, and the buffer
+  drives the wire to the pin.
+
+The upper tree's buffers are firm, so that legalizing moves other cells and not them. Its nets have double width
+and double spacing, and every clock net is routed on M4 to M7.
 
 Clock budget
 ~~~~~~~~~~~~
 
-The farthest gated flop sits in the south band at one end of the middle 300 um. It is about 415 um of wire from the
-root: about 265 um down the trunk and 150 um along the south spine and its branch. Unbuffered at the platform's
-clock wire RC (51.4 ohm and 0.145 fF per um) that wire alone has an Elmore delay of 0.5 x 7.43 fs/um2 x 415^2 =
-640 ps, and a stock tree of buffers on the lower layers costs about 365 to 440 ps. M7 at double width has about an eighth of
-that resistance per um (about 6.3 ohm), so the trunk needs only two repeaters. The table gives the estimate at the slow corner,
-built from the kit's SS buffer and clock gate tables. It is replaced by the measured insertion of the first clock
-tree run.
+The estimate is built at the slow corner from the kit's SS tables for the SLVT buffers, with double-width M6 and
+M7 at about 6 ohm and 0.18 fF per um. It is replaced by the measured insertion of the first tree run.
 
 ============================================ ========= ================
 Segment                                      Wire (um) Estimate (ps)
 ============================================ ========= ================
-Root buffer at the north pin                 0         35
-M7 trunk, two repeaters                      265       95
-South spine on M6 at double width            120       50
-Branch buffer and local wire                 30        40
-Clock gate and leaf buffer                   0         80
-Total to the farthest flop                   415       300
+Root buffer at the ``clk`` pin               0         20
+Feed, repeater and branch buffer             217       65
+Feed to a hub and the hub buffer             133       35
+Hub to a half buffer and the half buffer     115       35
+Reaching the half buffers' outputs           465       155
+Builder's level above the gates              60        35
+Clock gate or level buffer                   0         40
+Builder's level above the leaves             30        30
+Leaf buffer and leaf wire                    30        40
+Total to the latest flop                     585       300
 Limit                                                  350
 ============================================ ========= ================
 
-Measured on the routed and extracted database of run r12 (``make check-clock``), the tree gives 546.7 to 751.7 ps
-at the flops and 572.8 to 684.5 ps at the macro clock pins at the slow corner, 346.4 to 529.3 ps at the fast
-corner, in both modes: insertion 751.7 ps and skew 205.0 ps at SS, both over their limits. The latest leaf is that
-of the inbound port registers.
-
-The data macro clock pins are closer to the root than the south band flops and arrive early. That offset is used on
-purpose to ease hold at the macro inputs, and it counts against the skew limit. An offset of 40 ps at the slow
-corner shrinks to about 20 ps at the fast corner, because cell delays there are about half. The offset is sized at
-the fast corner. At that corner a flop's clock-to-output delay is about 45 ps against the macro's 50 ps hold time
-plus 8 ps of hold uncertainty, so an input driven straight from a flop misses hold by about 13 ps before any skew.
+The half buffers are reached within about 170 ps, the clock gate, the local levels and the leaf take at most
+about 145 ps, and about 50 ps is left as margin against the limit. Skew comes from the spread of the levels below
+the half buffers, since the half buffers themselves arrive together.
 
 Hold budget
 ~~~~~~~~~~~
@@ -315,10 +328,10 @@ Band          Height (um)  Contents
 ============= ============ ============================================================================
 North edge                 Inbound, clock, reset and scan-in pins
 North band    19.4         Port registers, class queues, issue logic
-Tag row       46.8         Two tag pairs, the rank register file near the issue logic, the shadow pair
+Tag row       46.8         Tag and shadow macros, each beside its logic region, the rank register file
 Compare band  15.1 or more Tag compare, rank update, MSHRs, data address drivers, the upper clock spine
 Data row      166.6        16 data macros in 8 facing pairs, the central gap for the clock trunk
-South band    25.9         ECC decode overflow, line register, response and miss queues, output registers
+South band    38.9         ECC decode overflow, line register, response and miss queues, output registers
 South edge                 Response, miss and scan-out pins, in the middle 300 um
 ============= ============ ============================================================================
 
@@ -331,42 +344,65 @@ The compare band takes whatever height the utilization leaves over the other ban
 pins. The south edge carries 692 (322 response, 354 miss and 16 scan-out) in its middle 300 um, about 0.43 um per
 pin on the vertical layers. Every macro pin is on the left
 edge in M4, with address and clock at the top, write data in the middle and read data at the bottom. Macros are
-placed in R0 or MY only, which keeps that order, and none is flipped in X or rotated. In a pair the left macro is MY
-and the right one R0, so both face the channel between them. In the data row the backs of neighbouring pairs abut
-and form no standard-cell rows.
+placed in R0 or MY only, which keeps that order, and none is flipped in X or rotated. In a data pair the left macro
+is MY and the right one R0, so both face the channel between them. In the data row the backs of neighbouring pairs
+abut and form no standard-cell rows.
 
-The channels hold macro pin access, hold buffers and the ECC logic of their pair, and each is wide enough for a
-tap cell in every row (tap spacing 25 um, macro halo 1.08 um).
+The tag row is arranged so that no pin edge faces another macro's pins. From west to east it holds the tag macros
+of way half 0 (banks 0 and 2) in R0, the rank register file in R0, then the tag macros of way half 1 (banks 3 and 1)
+and the shadow macros in MY. Each macro's pin edge faces a logic region of its own, bounded by the back of the next
+macro or by the core edge. The region holds the logic nearest that macro's pins: its address and enable drivers,
+the hold buffers of its inputs and the first gates on its read data. The two banks of a way half (0 and 2, 3 and 1)
+share one row multiplexer and one half of the write row register, because the RTL selects the bank by set bit 6
+after the read and writes the same row data to either bank. That logic sits between the two regions of the half,
+and its 256 read and 256 write wires cross the macro between them on M6 and M7. The 8 hit and state
+signals of each way half meet at the way choice in the rank register file's region. The row uses the whole core
+width, which its macros and regions share equally. At 4 partitions 5 macros of 33.25 um, the register file of
+8.36 um, 6 regions of 47.0 um and a gap of 2.16 um behind the register file fill the 459.65 um.
+
+The channels and regions hold macro pin access, hold buffers and the logic that serves their macros, and each is
+wide enough for a tap cell in every row (tap spacing 25 um, macro halo 1.08 um).
 
 ============ =========== ==========================================================================
 Channel      Width (um)  Sizing
 ============ =========== ==========================================================================
 Data pair    16.2        104 macro pins, about 100 hold buffers, two encoders and decoders
-Tag pair     30.24       1,042 macro pins on consecutive M4 tracks, about 530 hold buffers
-Shadow pair  21.6        1,042 macro pins, about 530 hold buffers, the monitor update logic
-Rank         16.2        210 macro pins, the rank update and its bypass
-Central gap  4.32        M7 trunk at double width and spacing, no rows
+Tag region   47.0        521 macro pins on one edge, about 265 hold buffers, the macro's read and
+                         write logic
+Rank region  47.0        210 macro pins, the rank update, its bypass and the way choice
+Central gap  4.32        The south feed of the clock tree, no rows
 ============ =========== ==========================================================================
 
-A tag pair's channel is set by its pins. Each of the 1,042 pins (521 per macro) needs a vertical escape. M3 and M5
-give 1/0.036 + 1/0.048 = 48.6 vertical tracks per um, so the escapes need about 21.4 um, and the halos, the M5
-straps and the rows for the buffers bring that to 30.24 um.
+A tag region is set by its pins. The 521 pins of a 64x256 macro lie on consecutive M4 tracks along its 46.8 um
+edge. Facing a region of their own, their wires continue west or east on M4 and turn onto M3 and M5 over the whole
+width of the region, about 1/0.036 + 1/0.048 = 48.6 vertical tracks per um, so 521 wires need about 11 um of it. In
+r13 the two macros of a tag pair faced one 30.24 um channel, whose 1,042 wires could leave it only vertically, and
+the global router overflowed there after 21 extra congestion iterations.
 
 Power
 -----
 
-Signals use M1 to M7, and M8 and M9 carry power only. Standard-cell rails on M1 are strapped on M5, M6, M7, M8 and
-M9. The M5 straps run over the macros and reach their M4 power pins. Supply is fed at bump sites on M9.
+Signals use M1 to M7, and M8 and M9 carry power only. Standard-cell rails on M1 and M2 are strapped on M5, M6, M7,
+M8 and M9, and supply is fed at bump sites on M9. M8 and M9 are filled with straps, since no signal uses them. The
+M5 to M7 straps are as dense as the static drop requires and no denser: in the project's own analysis at the bump
+sites (run record r15) halving the M5 straps raised the worst drop from 24.5 to 39.9 mV, halving the M6 straps to
+29.0 mV, and halving all three to 44.6 mV, against about 27 mV that the 3% limit allows there. The M5 straps cross
+every macro, so each macro's M4 supply pins, the register file's 8.36 um rails among them, are met by at least
+one strap of each supply.
 
-================ =========== ============ ============================================
-Layer            Width (um)  Pitch (um)   Use
-================ =========== ============ ============================================
-M1, M2           0.018       0.54         Rails along every row
-M5               0.12        5.4          Straps over cells and macros, to the M4 macro pins
-M6               0.288       5.4          Straps
-M7               0.544       10.8         Straps
-M8, M9           2.0         10.8         Straps, M9 taking the bumps
-================ =========== ============ ============================================
+============ ========== ========== ============================================= =========================
+Layer        Width (um) Pitch (um) Use                                           Power's share of tracks
+============ ========== ========== ============================================= =========================
+M1, M2       0.018      0.54       Rails along every row                         1 of 7.5 M2 tracks, 13%
+M5           0.12       5.4        Straps over cells and macros, to macro pins   8 of 112, 7%
+M6           0.288      5.4        Straps                                        12 of 84, 14%
+M7           0.544      10.8       Straps                                        20 of 169, 12%
+M8, M9       2.0        6.0        Straps, M9 taking the bumps                   67% of the area
+============ ========== ========== ============================================= =========================
+
+A strap takes the tracks that it covers and one of spacing on each side: 4 on M5 (0.048 um pitch), 6 on M6 and
+10 on M7 (0.064 um pitch), and each pitch holds one strap of each supply. The M5 straps also bring a via stack
+from M2 at every rail they cross, every 0.54 um along each strap, which takes M3 and M4 tracks beside them.
 
 The tile's bump array is taken as a 50 um grid over the slice with VDD and VSS alternating as a checkerboard, so
 each rail has a bump every 100 um along a row or a column, 27 bumps per rail on the slice's outline. Each bump

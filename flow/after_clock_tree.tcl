@@ -1,4 +1,4 @@
-# macro clock pins onto the register tree, and the branches balanced
+# macro clock pins onto the register tree
 source $::env(FLOW_DIR)/macro_clocks.tcl
 
 # timing with the tree built: the SDC is read again, so that the port budgets count from the

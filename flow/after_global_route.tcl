@@ -1,7 +1,7 @@
 # repair on the global routes' parasitics, sourced at the end of the global routing stage: slew,
-# capacitance and fanout first, then setup alone. Hold is left to the repair on the routed database,
-# since the flow's hold repair here treated about ten endpoints a minute. Each repair is followed by
-# legal places for what it added and the changed nets routed again, as the flow's own repair rounds do.
+# capacitance and fanout first, then setup, then hold at both corners, then slew and capacitance again.
+# Each repair is followed by legal places for what it added and the changed nets routed again, as the
+# flow's own repair rounds do.
 # On r11's tree (4_cts.odb) global routing read -219.8 ps of setup at SS (946 endpoints) and 863 slew
 # misses; these two repairs took that to +0.1 ps and 18 slew misses in 475 and 399 s on 6 threads.
 
@@ -32,13 +32,30 @@ repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_repair_timing.rpt]
-check_placement -verbose
 estimate_parasitics -global_routing
 grt_slacks "global route, after setup repair"
 
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_repair_hold.rpt]
+estimate_parasitics -global_routing
+grt_slacks "global route, after hold repair"
+
+# the timing repairs' new buffers and sizes can break slew again
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_repair_final.rpt]
+check_placement -verbose
+estimate_parasitics -global_routing
+grt_slacks "global route, after the last design repair"
+
 foreach corner $::env(CORNERS) {
-  report_checks -corner $corner -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
-    >> [file join $::env(REPORTS_DIR) 5_1_grt_timing.rpt]
+  foreach delay {max min} {
+    report_checks -corner $corner -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -format end \
+      >> [file join $::env(REPORTS_DIR) 5_1_grt_timing.rpt]
+  }
 }
 
 # the detailed router reads the guides of the routes as they now stand

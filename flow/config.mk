@@ -27,7 +27,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 
-# routing layers: signals on M2 to M7, M8 and M9 carry power only
+# routing layers: signals on M2 to M7, M8 and M9 carry power only. Clocks keep the platform's M4 to
+# M7: held to M6 and M7, the leaves of the gated branches crowded those two layers and 1,665 of the
+# 1,683 overflowing tiles of the first global route were on clock nets (run record r15).
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

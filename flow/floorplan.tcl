@@ -8,9 +8,8 @@ namespace eval floorplan {
   # channels between macros, in um
   variable data_channel 16.2
   variable centre_gap 4.32
-  variable tag_channel 30.24
-  variable rank_channel 16.2
-  variable shadow_channel 21.6
+  variable tag_region_min 35.0
+  variable rank_gap 2.16
 
   # macro corners sit on this pitch, common to the rows (0.27) and the M4 tracks (0.048)
   variable grid 2.16

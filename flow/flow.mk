@@ -116,10 +116,18 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # bump sites for the static drop analysis, written into the sign-off configuration
-.PHONY: power-sources
+.PHONY: power-sources check-power-sources
 power-sources: $(FLOW_RESULTS)/2_floorplan.odb
 	BUMPS_ODB=$< BUMPS_TOML=signoff/power_sources.toml \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/bumps.tcl
+
+# the committed bump sites must be those of the floorplan as built
+POWER_SOURCES ?= signoff/power_sources.toml
+check-power-sources: $(FLOW_RESULTS)/2_floorplan.odb
+	BUMPS_ODB=$< BUMPS_TOML=build/flow/power_sources.toml \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/bumps.tcl
+	@if cmp -s build/flow/power_sources.toml $(POWER_SOURCES); then echo "power sources: as built"; \
+	else echo "FAIL: $(POWER_SOURCES) is not the floorplan's; run make power-sources"; exit 1; fi
 
 .PHONY: layout cts grt route eco
 cts: $(FLOW_RESULTS)/4_cts.odb
@@ -129,7 +137,7 @@ eco: $(FLOW_RESULTS)/5_2_route_repaired.odb
 layout: $(FLOW_RESULTS)/6_final.gds
 
 # the flow's own checks, then the sign-off constraint and tap checks
-check-place: $(PLACED_ODB)
+check-place: $(PLACED_ODB) check-power-sources
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_func CHECK_ODB=$(CURDIR)/$(PLACED_ODB) CHECK_MODE=func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_shift CHECK_ODB=$(CURDIR)/$(PLACED_ODB) CHECK_MODE=shift
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CURDIR)/$(PLACED_ODB) CHECK_PARTITIONS=$(PARTITIONS)
@@ -149,6 +157,8 @@ check-place-cases: $(PLACED_ODB)
 	      CHECK_ODB=$(CURDIR)/$(PLACED_ODB) CHECK_PARTITIONS=$(PARTITIONS) CHECK_CASE=$(CURDIR)/$$input >/dev/null 2>&1; \
 	  then echo "$$input: not caught"; exit 1; else echo "$$input: caught"; fi; \
 	done
+	@if $(MAKE) --no-print-directory check-power-sources POWER_SOURCES=tests/cases/power_sources_stale.toml >/dev/null 2>&1; \
+	then echo "tests/cases/power_sources_stale.toml: not caught"; exit 1; else echo "tests/cases/power_sources_stale.toml: caught"; fi
 
 # placement picture
 flow-picture: $(PLACED_ODB)

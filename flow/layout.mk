@@ -10,6 +10,11 @@ export FLOW_SDC_FILE = $(FLOW_DIR)/flow.sdc
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# slew and capacitance are repaired to 80% of their limits, so that what routing adds stays inside them:
+# r13's routed database had 859 slew misses at SS where global routing had left 130
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # the flow's own metric reports time every stage at both corners; the hooks write the reports used
 export SKIP_REPORT_METRICS = 1
 

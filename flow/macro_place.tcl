@@ -39,59 +39,61 @@ set compare_band [expr {$tag_y - $data_y - $data_height}]
 if {$compare_band < $floorplan::compare_band_min} {
   utl::error FLW 921 "compare band is [format %.2f $compare_band] um tall"
 }
-set trunk [expr {$core_left + [floorplan::trunk_x]}]
 
-# rank register file just east of the clock trunk, its pins facing west into their own channel
-set rank [floorplan::find_macros fakeregfile_128x64 {(u_rank)}]
-if {[dict size $rank] != 1} {
-  utl::error FLW 922 "found [dict size $rank] rank register files, expected 1"
-}
-set rank_x [floorplan::snap_up [expr {$trunk + $grid / 2}] $site]
-set rank_y [floorplan::snap [expr {$tag_y + $tag_height - $rank_height}] $grid]
-place_memory [dict get $rank u_rank] $rank_x $rank_y R0
-
-# tag pairs on either side of the rank register file: bank bit 1 is set bit 6, bit 0 the way half
+# tag row from west to east: the tag macros of way half 0 (banks 0 and 2), the rank register file, those of
+# way half 1 (banks 3 and 1), then the shadow pair. Every pin edge faces a logic region of its own, which
+# holds that macro's read and write logic, and no pin edge faces another macro's pins. Two pin edges facing
+# one channel (r13) crowded 1,042 pins into it and overflowed the global router there.
 set tags [floorplan::find_macros fakeram7_64x256 {g_bank\\?\[(\d+)\\?\]}]
 if {[dict size $tags] != 4} {
   utl::error FLW 923 "found [dict size $tags] tag macros, expected 4"
 }
-set x1 [floorplan::snap [expr {$rank_x - $floorplan::rank_channel - $tag_width}] $site]
-set x0 [floorplan::snap [expr {$x1 - $floorplan::tag_channel - $tag_width}] $site]
-set x2 [floorplan::snap_up [expr {$rank_x + $rank_width}] $site]
-set x3 [floorplan::snap_up [expr {$x2 + $tag_width + $floorplan::tag_channel}] $site]
-place_memory [dict get $tags 0] $x0 $tag_y MY
-place_memory [dict get $tags 1] $x1 $tag_y R0
-place_memory [dict get $tags 2] $x2 $tag_y MY
-place_memory [dict get $tags 3] $x3 $tag_y R0
-
-# shadow pair against the east edge
 set shadows [floorplan::find_macros fakeram7_64x256 {g_shadow\\?\[(\d+)\\?\]}]
-set shadow_x1 [floorplan::snap [expr {$core_right - $tag_width}] $site]
-set shadow_x0 [floorplan::snap [expr {$shadow_x1 - $floorplan::shadow_channel - $tag_width}] $site]
-if {$shadow_x0 < $x3 + $tag_width + $floorplan::rank_channel} {
-  utl::error FLW 924 "shadow pair overlaps the east tag pair"
+set rank [floorplan::find_macros fakeregfile_128x64 {(u_rank)}]
+if {[dict size $rank] != 1} {
+  utl::error FLW 922 "found [dict size $rank] rank register files, expected 1"
+}
+set regions [expr {4 + [dict size $shadows] + 1}]
+set region [floorplan::snap [expr {($core_right - $core_left - (4 + [dict size $shadows]) * $tag_width - $rank_width - $floorplan::rank_gap - 1.0) / $regions}] $site]
+if {$region < $floorplan::tag_region_min} {
+  utl::error FLW 924 "tag row regions are [format %.2f $region] um wide"
+}
+
+# west of the rank register file: R0, pins west, each behind its region
+set x $core_left
+foreach bank {0 2} {
+  set x [floorplan::snap_up [expr {$x + $region}] $site]
+  place_memory [dict get $tags $bank] $x $tag_y R0
+  set x [expr {$x + $tag_width}]
+}
+set x [floorplan::snap_up [expr {$x + $region}] $site]
+set rank_x $x
+set rank_y [floorplan::snap [expr {$tag_y + $tag_height - $rank_height}] $grid]
+place_memory [dict get $rank u_rank] $rank_x $rank_y R0
+
+# east of it: MY, pins east, each ahead of its region
+set x [floorplan::snap_up [expr {$rank_x + $rank_width + $floorplan::rank_gap}] $site]
+set east {}
+foreach bank {3 1} {
+  lappend east [dict get $tags $bank]
 }
 dict for {index inst} $shadows {
-  if {$index == 0} {
-    place_memory $inst $shadow_x0 $tag_y MY
-  } else {
-    place_memory $inst $shadow_x1 $tag_y R0
-  }
+  lappend east $inst
+}
+foreach inst $east {
+  place_memory $inst $x $tag_y MY
+  set x [floorplan::snap_up [expr {$x + $tag_width + $region}] $site]
+}
+if {$x > $core_right + $site} {
+  utl::error FLW 925 "tag row ends at [format %.2f $x] um, past the core"
 }
 
-# keep-outs: the placer leaves the tag and shadow channels to the macro pins and later hold
-# buffers, and the mouths of the data channels to the wires that enter them
+# keep-outs: the placer leaves the mouths of the data channels to the wires that enter them
 proc soft_blockage {x1 y1 x2 y2} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set blockage [odb::dbBlockage_create [ord::get_db_block] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
   $blockage setSoft
-}
-foreach left [list $x0 $x2] {
-  soft_blockage [expr {$left + $tag_width}] $tag_y [expr {$left + $tag_width + $floorplan::tag_channel}] [expr {$tag_y + $tag_height}]
-}
-if {[dict size $shadows] == 2} {
-  soft_blockage [expr {$shadow_x0 + $tag_width}] $tag_y $shadow_x1 [expr {$tag_y + $tag_height}]
 }
 set mouth 4.32
 for {set pair 0} {$pair < 8} {incr pair} {

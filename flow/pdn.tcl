@@ -11,13 +11,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-# M8 and M9 with 4.0 um of each rail every 21.6 um: fed at the bump sites, r13's grid with one 1.6 um strap
-# per rail dropped 32.4 mV on average on VDD, and the same database with its M8 and M9 straps widened to
-# 4.0 um 13.8 mV (5.6 um: 11.5 mV). The kit allows M8 and M9 at most 2.0 um wide (PDN-0107), so each rail
-# has two 2.0 um straps per 21.6 um, 1.0 um from the other rail's, the kit's spacing for wires over 1 um
-# wide (run record r14)
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0
+# M8 and M9 carry power alone, so they are filled: 2.0 um straps (the kit's widest) 1.0 um apart, VDD
+# and VSS alternating every 3.0 um. M5 to M7 keep the platform's pitches, because the drop analysis at
+# the bump sites showed each of them needed: halving M5, M6 or all three raised the worst drop from
+# 24.5 to 39.9, 29.0 and 44.6 mV (run record r15)
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

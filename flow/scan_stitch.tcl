@@ -96,8 +96,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     odb::dbNet_destroy $tie_net
   }
+  # the buffer stands at the port, so that the long wire from a northern chain's last flop is an inner
+  # net, which the repair buffers; driving the port from the flop's end left 1 ns of unrepaired wire
   set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
-  $buffer setLocation {*}$previous_place
+  set pin_box [[lindex [$output getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$core xMin], min([$core xMax] - [$port_buffer_master getWidth], [$pin_box xMin]))}] \
+    [expr {max([$core yMin], min([$core yMax] - [$port_buffer_master getHeight], [$pin_box yMin]))}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $source
   set port_net [$block findNet "scan_out\[$chain\]"]

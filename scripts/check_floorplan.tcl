@@ -40,7 +40,7 @@ if {abs($utilization - $::env(TARGET_UTILIZATION)) > 1.0} {
   fail [format "utilization %.2f%% is not within 1 point of %s%%" $utilization $::env(TARGET_UTILIZATION)]
 }
 
-# keep-outs: no row, so no legal site, within a macro's halo, and the tag and shadow channels
+# keep-outs: no row, so no legal site, within a macro's halo, and the mouths of the data channels
 # kept from the placer
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -72,12 +72,14 @@ foreach blockage [$block getBlockages] {
     incr soft
   }
 }
-if {$soft < 3} {
-  fail "$soft soft blockages, expected at least the two tag channels and the shadow channel"
+if {$soft < 16} {
+  fail "$soft soft blockages, expected the two mouths of each data channel"
 }
 
-# macros in R0 or MY, each pair mirrored so that its pins face the channel between the two
-proc pairs {master pattern} {
+# macros in R0 or MY. Data macros come in pairs mirrored so that their pins face the channel between
+# the two. In the tag row every pin edge faces a region of its own, at least 35 um up to the next
+# macro or the core edge, and that macro's pins face away.
+proc macros_matching {master pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName] -> index]} {
@@ -91,21 +93,13 @@ foreach macro $macros {
     fail "macro [$macro getName] is in orientation [$macro getOrient]"
   }
 }
-# one shadow macro serves four partitions
-set shadows [expr {($::env(CHECK_PARTITIONS) + 3) / 4}]
-foreach {master pattern count} [list \
-  fakeram7_2048x39 {g_word\\?\[(\d+)\\?\]} 16 \
-  fakeram7_64x256 {g_bank\\?\[(\d+)\\?\]} 4 \
-  fakeram7_64x256 {g_shadow\\?\[(\d+)\\?\]} $shadows \
-] {
-  set found [pairs $master $pattern]
-  if {[dict size $found] != $count} {
-    fail "found [dict size $found] of $count $master macros matching $pattern"
-    continue
-  }
-  for {set left 0} {$left + 1 < $count} {incr left 2} {
-    set west [dict get $found $left]
-    set east [dict get $found [expr {$left + 1}]]
+set words [macros_matching fakeram7_2048x39 {g_word\\?\[(\d+)\\?\]}]
+if {[dict size $words] != 16} {
+  fail "found [dict size $words] of 16 data macros"
+} else {
+  for {set left 0} {$left < 16} {incr left 2} {
+    set west [dict get $words $left]
+    set east [dict get $words [expr {$left + 1}]]
     if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
       fail "[$west getName] and [$east getName] are not a MY and R0 pair"
     }
@@ -113,6 +107,47 @@ foreach {master pattern count} [list \
     if {$channel < 14.0 || $channel > 40.0} {
       fail [format "channel between %s and %s is %.2f um wide" [$west getName] [$east getName] $channel]
     }
+  }
+}
+
+# one shadow macro serves four partitions
+set shadows [expr {($::env(CHECK_PARTITIONS) + 3) / 4}]
+set tag_row {}
+foreach {master pattern count} [list \
+  fakeram7_64x256 {g_bank\\?\[(\d+)\\?\]} 4 \
+  fakeram7_64x256 {g_shadow\\?\[(\d+)\\?\]} $shadows \
+  fakeregfile_128x64 {(u_rank)} 1 \
+] {
+  set found [macros_matching $master $pattern]
+  if {[dict size $found] != $count} {
+    fail "found [dict size $found] of $count $master macros matching $pattern"
+  }
+  lappend tag_row {*}[dict values $found]
+}
+set region_minimum [expr {35.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+foreach macro $tag_row {
+  set box [$macro getBBox]
+  set facing_west [expr {[$macro getOrient] eq "R0"}]
+  set edge [expr {$facing_west ? [$box xMin] : [$box xMax]}]
+  set limit [expr {$facing_west ? [$core xMin] : [$core xMax]}]
+  set neighbour {}
+  foreach other $macros {
+    if {$other eq $macro} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+    if {$facing_west && [$other_box xMax] <= $edge && [$other_box xMax] > $limit} {
+      set limit [$other_box xMax]
+      set neighbour $other
+    } elseif {!$facing_west && [$other_box xMin] >= $edge && [$other_box xMin] < $limit} {
+      set limit [$other_box xMin]
+      set neighbour $other
+    }
+  }
+  if {abs($limit - $edge) < $region_minimum} {
+    fail [format "the pins of %s face a region %.2f um wide" [$macro getName] [um [expr {abs($limit - $edge)}]]]
+  }
+  if {$neighbour ne "" && ([$neighbour getOrient] eq "R0") != $facing_west} {
+    fail "the pins of [$macro getName] face those of [$neighbour getName]"
   }
 }
 

@@ -276,6 +276,52 @@ puts "macro pins: $macro_count macros, [llength $macro_pins] clock pins; their L
 puts [format "insertion %6.1f ps (limit %.0f), latest sink   %s" $insertion $insertion_limit [lindex $latest 1]]
 puts [format "skew      %6.1f ps (limit %.0f), earliest sink %s" $skew $skew_limit [lindex $earliest 1]]
 
+# port registers: flops on a path from an input port or to an output port, whose spread about their
+# mean arrival the port budgets depend on; a figure only, judged by the sign-off's clocks check
+set port_pins [dict create]
+set data_inputs [get_ports -quiet {in_* rsp_credit miss_credit}]
+set data_outputs [get_ports -quiet {rsp_valid rsp_header* rsp_data* miss_valid miss_header* miss_data* miss_be* in_credit*}]
+if {[llength $data_inputs] == 0 || [llength $data_outputs] == 0} {
+  stop "no channel ports found"
+}
+foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+  if {[$pin is_top_level_port]} continue
+  set inst [$pin instance]
+  if {[is_macro $pin]} continue
+  foreach clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock==1"] {
+    dict set port_pins [get_full_name $clock_pin] $clock_pin
+  }
+}
+foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
+  if {[$pin is_top_level_port]} continue
+  if {[is_macro $pin]} continue
+  dict set port_pins [get_full_name $pin] $pin
+}
+if {[dict size $port_pins] == 0} {
+  stop "no port registers found"
+}
+set port_sum 0.0
+set port_arrivals {}
+dict for {name pin} $port_pins {
+  set arrival [rise_arrival $pin]
+  if {$arrival eq ""} {
+    fail "port register $name has no propagated rising clk edge"
+    continue
+  }
+  lappend port_arrivals [list [expr {$arrival - $source}] $name]
+  set port_sum [expr {$port_sum + $arrival - $source}]
+}
+set port_mean [expr {$port_sum / max(1, [llength $port_arrivals])}]
+set port_worst {0.0 none}
+foreach entry $port_arrivals {
+  set deviation [expr {abs([lindex $entry 0] - $port_mean)}]
+  if {$deviation > [lindex $port_worst 0]} {
+    set port_worst [list $deviation [lindex $entry 1]]
+  }
+}
+puts [format "port registers: %d, mean arrival %.1f ps, farthest from the mean by %.1f ps, %s" \
+  [llength $port_arrivals] $port_mean [lindex $port_worst 0] [lindex $port_worst 1]]
+
 if {$insertion > $insertion_limit} {
   fail [format "$mode $corner: insertion delay %.1f ps at %s is over %.0f ps" $insertion [lindex $latest 1] $insertion_limit]
 }
