@@ -128,3 +128,127 @@ runs are named by their test argument. The models are those of the chapter "Prot
 
 Further rows will be added for the findings of the protocol and pipeline models, described in the chapter
 "Protocol and pipeline models", with the test that each counterexample becomes.
+
+Review of the changed physical plan
+-----------------------------------
+
+After the first full pass (runs r12 to r14) the tag row, the power grid and the clock tree were planned again,
+and the changed specification sections ("Clocking", "Floorplan", "Power") were read against the requirements and
+the budgets before the first run. Rows P1 to P16 give what that reading found. Figures marked as estimates are
+arithmetic from the kit's tables; the others name the run that measured them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - The RTL muxes tag bank 0 with bank 2 and bank 1 with bank 3 after the read, and one half of the write row
+       register feeds both banks of a way half. With both banks of a half facing west, about 520 wires of each
+       half cross the macro between the two regions on M6, whose tracks over a 46.8 um macro (about 470 after
+       the straps and the router's adjustment) may not suffice.
+     - serious
+     - Kept: the plan forbids a pin edge facing another macro's pins, and the RTL is frozen. The specification
+       now says that this logic sits between the two regions of a half. Judged at global route: on the first
+       global route of the new floorplan (r15) 18 of 1,683 overflowing tiles were on signal nets, near the
+       register file and the east tags, and the rest on clock nets.
+     - r15, global route
+   * - P2
+     - Insertion at SS. Estimated from the kit's tables, the tree as first coded reached its taps at about
+       235 ps and its latest flops at 365 to 400 ps, over the 350 ps limit.
+     - serious
+     - Measured: 436 to 771 ps at the tree stage on the placement estimate (r15). The tree was redone (the
+       stock builder below the half buffers, one stage less, a repeater on the root feed, firm upper buffers).
+     - r15, ``make check-clock``
+   * - P3
+     - Skew at SS. Nothing balances the subtrees, and plain and gated flops pass different numbers of stages
+       with different loads, so the spread below the taps is estimated at about 70 ps before wire differences.
+     - serious
+     - Level buffers stand for clock gates ahead of plain flops; the builder builds every level below the half
+       buffers. Measured at the tree stage (r15).
+     - r15, ``make check-clock``
+   * - P4
+     - Leaves, clock-pin slew, port skew and port hold. The builder's clustering limits are ignored for small
+       nets, no 60 ps target reaches any tool, and an ICG that drives its registers directly breaks 60 ps.
+     - serious
+     - Open. The builder builds a tree below every gate copy; clock-pin slew is measured by the sign-off's
+       clocks check.
+     - open
+   * - P5
+     - The supply is 0.70 V, so 3% is 21.0 mV. The specification compared the project's own analysis (24.5 mV
+       worst for the chosen grid) with about 27 mV.
+     - serious
+     - The project's analysis reads 1.33 times the sign-off on r13's layout (58.1 against 43.5 mV on VDD), so
+       24.5 mV there stands for about 18.4 mV (2.6%) at sign-off; the specification now says so, and run record
+       r15 gives the study. The sign-off's ir on a built layout decides.
+     - r15, sign-off ``ir``
+   * - P6
+     - signoff/power_sources.toml was written for the old M9 pitch; on the new one its points fall on the other
+       rail's straps.
+     - moderate
+     - Written again from the new floorplan; ``make check-power-sources`` (part of ``make check-place`` and CI)
+       fails when the committed file is not the floorplan's, and a stale copy in tests/cases is caught.
+     - ``make check-place``, ``make check-place-cases``
+   * - P7
+     - Port-register skew (58.8 ps): the north inbound registers' gate copies sit far above the north tap row,
+       the south output registers close to theirs.
+     - moderate
+     - ``make check-clock`` now reports the port registers' spread about their mean (a figure; the sign-off's
+       clocks check judges it).
+     - r15, ``make check-clock``
+   * - P8
+     - A gate's small register group could join a copy on the other side of the data row, which then spans
+       about 280 um.
+     - moderate
+     - Small groups join only a copy on the same side.
+     - flow/clock_tree.tcl
+   * - P9
+     - The global-route stage now repairs hold; r10 measured about 10 endpoints a minute there. The hold
+       budget counts a buffer the flow may not use.
+     - moderate
+     - Open: the repair's time is measured on the first global route with the new tree (r15).
+     - r15
+   * - P10
+     - Clocks held to M6 and M7 need a via stack from M1 at every sink and crowd two layers.
+     - moderate
+     - Confirmed and changed: on r15's first global route 1,665 of 1,683 overflowing tiles were on clock nets,
+       so clocks keep M4 to M7, and the upper nets keep double width and spacing.
+     - r15, global route
+   * - P11
+     - The half buffers carried up to 8 gate taps at group centres, 0 to 100 um off the tap row, against the
+       specification's two taps.
+     - moderate
+     - Gate taps removed; the builder builds below the half buffers.
+     - flow/clock_tree.tcl
+   * - P12
+     - The south band (25.9 against 38.88 um), the tag regions (46.7 against 46.98 um) and the macro clock pin
+       count (24 against 23) differ between the specification and the scripts.
+     - minor
+     - Band and region figures taken from the scripts; 24 clock pins is the 8-partition count.
+     - doc/specification.rst
+   * - P13
+     - A macro's clock buffer stood on its clock pin, inside the macro's halo, and the register file's two
+       buffers overlapped.
+     - minor
+     - The buffer stands beside its leaf buffer and drives the wire to the pin.
+     - flow/macro_clocks.tcl
+   * - P14
+     - The root feed was 217 um unrepeated against the plan's 150 um.
+     - minor
+     - A repeater in the compare band splits it into 124 and 93 um.
+     - flow/clock_tree.tcl
+   * - P15
+     - Tag compare setup: about 650 ps of the 1,141 ps available by estimate, so not a fault, with P1's
+       crossing as the remaining risk.
+     - minor
+     - None; the key net is watched at global route.
+     - r15
+   * - P16
+     - A comment in the synthesis settings says the clock buffers are LVT, while the tree uses SLVT.
+     - minor
+     - Comment corrected.
+     - flow/synth.mk

@@ -12,7 +12,7 @@ MEMORIES = fakeram7_2048x39 fakeram7_64x256 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
 export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
 
-# mapping at the slow corner; LVT comes first, so flops and clock buffers are LVT
+# mapping at the slow corner; LVT comes first, so flops are LVT (the planned clock tree picks SLVT buffers)
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_ARGS = -noabc

@@ -279,6 +279,10 @@ puts [format "skew      %6.1f ps (limit %.0f), earliest sink %s" $skew $skew_lim
 # port registers: flops on a path from an input port or to an output port, whose spread about their
 # mean arrival the port budgets depend on; a figure only, judged by the sign-off's clocks check
 set port_pins [dict create]
+set flop_names [dict create]
+foreach pin $flops {
+  dict set flop_names [get_full_name $pin] 1
+}
 set data_inputs [get_ports -quiet {in_* rsp_credit miss_credit}]
 set data_outputs [get_ports -quiet {rsp_valid rsp_header* rsp_data* miss_valid miss_header* miss_data* miss_be* in_credit*}]
 if {[llength $data_inputs] == 0 || [llength $data_outputs] == 0} {
@@ -289,13 +293,16 @@ foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
   set inst [$pin instance]
   if {[is_macro $pin]} continue
   foreach clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock==1"] {
-    dict set port_pins [get_full_name $clock_pin] $clock_pin
+    if {[dict exists $flop_names [get_full_name $clock_pin]]} {
+      dict set port_pins [get_full_name $clock_pin] $clock_pin
+    }
   }
 }
 foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
   if {[$pin is_top_level_port]} continue
-  if {[is_macro $pin]} continue
-  dict set port_pins [get_full_name $pin] $pin
+  if {[dict exists $flop_names [get_full_name $pin]]} {
+    dict set port_pins [get_full_name $pin] $pin
+  }
 }
 if {[dict size $port_pins] == 0} {
   stop "no port registers found"
