@@ -204,8 +204,30 @@ extracted parasitics; for r12 and r14 from the sign-off's own extraction and tim
      - 61,754 after the router's one iteration; the sign-off's checker 42,439 and 8,136 shorts; drc 2,773
      - 117,308 standard cells
      - 17,389 um2 standard cells; 56.0% utilization
+   * - r15
+     - new tag row, grid and tree from a clean checkout: synthesis to the tree stage, global route started
+     - commit 164bfa1, 6 threads
+     - -91.0 tree stage (scan_out; registers -40.0)
+     - -0.46 tree stage
+     - +27.5 ps slow, +3.8 ps fast at the tree stage
+     - see run record r15
+     - not routed
+     - as r13
+     - 54.31% starting utilization
+   * - r15 Z
+     - trial on r15's first placement (flow of 164bfa1 but for its scan_out buffers): tree, then global route with
+       clocks on M4 to M7; stopped in its hold repair
+     - a placement of 164bfa1's floorplan, 5 threads
+     - -373.6 global route after repair (scan_out)
+     - -1.42
+     - -120.3 ps slow, -129.5 ps fast before the hold repair
+     - 0 after 6 extra iterations
+     - not routed
+     - as r13
+     - not recorded
 
 Records: r01_first_placement.rst, r02_south_band.rst, r03_four_partitions.rst, r04_write_line_register.rst,
 r05_commit_four_partitions.rst, r06_buffered_placement.rst, r07_first_layout.rst,
 r08_response_slot.rst, r09_south_band_fence.rst, r10_first_pass.rst, r11_routing_passes.rst,
-r12_whole_signoff.rst, r13_whole_signoff.rst (r13a to r13d are its trials), r14_signoff.rst.
+r12_whole_signoff.rst, r13_whole_signoff.rst (r13a to r13d are its trials), r14_signoff.rst,
+r15_tag_row_grid_tree.rst.

@@ -10,10 +10,27 @@ line every two cycles.
 
 The picture is the routed database of run r12 (commit ab103b6, routed with one iteration of the detailed router): the
 tag row at the top, the compare band, the row of sixteen data macros in facing pairs with the clock gap at its
-centre, and the south band with the response and miss queues. The placement of run r09, with the south band held,
-is in runs/r09_place.png.
+centre, and the south band with the response and miss queues. The placement of run r15 (commit 164bfa1), with the
+new tag row in which every tag macro faces a logic region of its own, is in runs/r15_place.png; no layout with that
+tag row has been routed yet.
 
-## Targets and results
+## Second pass, judged before detailed routing
+
+Run r15 planned the tag row, the power grid and the clock tree again and judged them at placement, at the tree and
+at global route (run record r15). Its gates, as the closure plan sets them before detailed routing:
+
+| Gate | Bar | Measured | Run |
+|---|---|---|---|
+| Global-route overflow | none, a few extra iterations | none after 6 extra congestion iterations, 1.90 m of wire (r13: 21 iterations); the tag row's channels no longer overflow | r15 trial Z (tree of 164bfa1, clocks on M4 to M7) |
+| Setup at SS on the global routes | no worse than -30 ps | -373.6 ps after the stage's repairs (TNS -1.42 ns), on scan_out paths in mode `func`; the committed flow's own run reads -91.0 ps at the tree stage (r09 on the old tree: -8.5 ps) | r15 trial Z; r15 (164bfa1) tree stage |
+| Hold at SS and FF after the stage's repair | at least 0 | -120.3 ps at SS, -129.5 ps at FF before the hold repair, on the inbound port registers; the repair placed 289 buffers in 5 minutes without moving the worst endpoint and was stopped | r15 trial Z |
+| Insertion and skew at SS (`make check-clock`) | at most 320 ps and 70 ps | 462.0 to 692.6 ps, skew 230.6 ps, on the placement estimate at the tree stage; four other trees read skew 271 to 413 ps | r15 trial Z |
+| Port-register skew | at most 50 ps | 117.6 ps about the mean (counted with the clock gates of port-fed enables) | r15 trial Z |
+| Static drop, the project's analysis at the 27 bump sites | 3% (21.0 mV) at sign-off | 24.5 mV worst on VDD, 25.9 mV on VSS on r13's placement with the new grid, against 58.1 and 49.6 mV with r13's grid, which the sign-off read at 43.5 and 38.9 mV | r15 grid study |
+
+The tree misses its budget by about a factor of two, so detailed routing has not been started on the new floorplan.
+
+## Targets and results of the last sign-off run
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -58,9 +75,39 @@ The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
 
 ## Open items
 
+Second pass (r15, commits 164bfa1 and later):
+
+- Clock tree: every variant tried misses the budget of 350 ps and 80 ps (run record r15). The committed tree (Z)
+  is balanced above its half buffers, which both hubs reach at 194.6 ps and all four half buffers at 264 to
+  265 ps on the placement estimate, but its upper stages take 23 to 76 ps each at SS and the stock builder then
+  adds up to three binary levels ahead of each clock gate and four below it, so the flops arrive at 462.0 to
+  686.0 ps. Replacing the builder by ribs (W) left star nets of 32 to 64 loads over 115 x 100 um, whose far ends
+  came 288 ps late. The next tree needs fewer upper stages and no net above about 10 loads; the estimate reads
+  the double-width upper nets at single width, so the global route's figures decide.
+- Hold at global route: the inbound port registers arrive about 120 ps after the port budgets' reference, so
+  every input path misses hold by up to 130 ps. The global-route stage's new hold repair placed 289 buffers in
+  5 minutes without moving the worst endpoint, so hold cannot reach zero there until the tree holds the port
+  registers near the mean. The routed-database repair (`make eco`) is still the one that fails in this OpenROAD
+  (run record r14); it has not been cut down to a smallest crashing case yet.
+- Setup in mode `func` at the tree stage: the scan_out ports (budget 530 ps outside) read -91.0 ps on the committed
+  flow, since the chains are strips from north to south and a northern chain's last flop lies about 300 um from
+  its port on the south edge; chains cut into strips from west to east, each running north to south, would end
+  beside their ports. The register paths behind the data decoders (u_data.decoded) read -40.0 ps.
+- Static drop: the new grid reads 24.5 mV worst in the project's own analysis (about 18 mV at sign-off by the
+  ratio of the two on r13's layout), not yet measured by the sign-off on a built layout.
+- Tag row: the two banks of a way half share one row multiplexer and half of the write row register, so 512 wires
+  of each half cross the macro between their regions on M6 and M7 (review row P1); the global route had no
+  overflow there.
+- The whole `make signoff` from an empty build folder has not been run on the second pass: placement took 21
+  minutes, the tree stage 12, and global routing with its repairs over 40 minutes before its hold repair was
+  stopped (pin access alone 19.7 minutes).
+
+First pass (r12 to r14):
+
 - Routing: one iteration of the detailed router takes 77 to 141 minutes (15 and 8 threads) and leaves 53,630
   (r11) to 61,754 (r12) violations; its next iterations reroute every window again and were slower still (r11's second reached a tenth
-  in 8.7 min against 3.6), so the flow stops the router after one (flow/route.mk) and the routed database is dirty.
+  in 8.7 min against 3.6), so up to r14 the flow stopped the router after one and the routed database is dirty. The
+  flow now runs the router to its end (flow/route.mk); no layout has been routed so since.
   The markers lie in the logic bands, most in the compare band (13,012 of 43,031 listed in 25 um of height), though
   no band's cell density is over 41%; the cell count (112,617 standard cells) and the logic's pin density set the
   router's work, and the power grid's M2-to-M5 via stacks every 5.4 um take M3 and M4 tracks there (share not
@@ -81,7 +128,8 @@ The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
   squares was tried (r13d) and read worse at global route, for reasons not yet found; it is not in the flow. flow/eco.tcl (`make eco`), the repair on extracted
   parasitics, does not run in this OpenROAD: tried on r13's routed database, the resizer's first change either
   crashed the global router's database callback or stopped at RSZ-0074 for want of complete global routes (run
-  record r14); it stays outside the layout's chain, and hold is repaired nowhere after the tree.
+  record r14); it stays outside the layout's chain. Up to r14 hold was repaired nowhere after the tree; the
+  global-route stage now repairs it too (second pass, above).
 - Sign-off on r12 and r14: 859 pins over the slew limit at SS (r11: 2,611 and 20 over capacitance; the design
   repairs after the tree and after global routing took the clock gate copies' enables out), and scan_out[15]
   meets logic with no buffer, since the stitching ends each chain on the last flop's functional net (since
@@ -110,8 +158,9 @@ The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
   an all-ones start and from four random starts with these assertions on, in CI, and is clean; `make
   random-start-cases` shows it failing with the old guard. The sign-off's own RTL bench still starts from zeros.
 - Global routing runs without the flow's repair rounds, whose hold repair took over an hour here; its own
-  repair of slew and setup (flow/after_global_route.tcl) took 62 minutes in r12, and the router needed 21 extra
-  congestion iterations (r10: 10), so that the stage took 109 minutes.
+  repair (flow/after_global_route.tcl) took 62 minutes in r12 for slew and setup, and the router needed 21 extra
+  congestion iterations (r10: 10), so that the stage took 109 minutes. Since r15 it repairs hold as well, and
+  slew again at the end.
 - The flow's own drop analysis in the final report read 12.10% on VDD in r12 against 4.12% in r11, with the same
   grid. Its VDD and VSS pins are the M9 straps, so it feeds every strap along its length and sees none of the
   spreading from the bumps; its peak, on a wire buffer beside the first tag macro, reads below the median in the
