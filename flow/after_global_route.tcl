@@ -35,7 +35,9 @@ global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_
 estimate_parasitics -global_routing
 grt_slacks "global route, after setup repair"
 
-repair_timing_helper -hold
+# the hold repair is bounded: on r15's trial tree it placed about one buffer a second without moving the
+# inbound port registers' worst endpoint, and what it leaves stands in the stage's report
+repair_timing_helper -hold -max_iterations 300
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_repair_hold.rpt]
@@ -57,6 +59,9 @@ foreach corner $::env(CORNERS) {
       >> [file join $::env(REPORTS_DIR) 5_1_grt_timing.rpt]
   }
 }
+
+# the global routes' parasitics, for the clock check at this stage (make check-clock CHECK_SPEF=...)
+estimate_parasitics -global_routing -spef_file [file join $::env(RESULTS_DIR) 5_1_grt.spef]
 
 # the detailed router reads the guides of the routes as they now stand
 write_guides $::env(RESULTS_DIR)/route.guide
