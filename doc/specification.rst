@@ -300,10 +300,11 @@ Test
 ----
 
 The slice has full scan with 16 chains. Each chain starts at its ``scan_in`` pin on the north edge and ends at its
-``scan_out`` pin on the south edge. After global placement the scan flops are sorted from north to south and cut
-into 16 strips of equal count, one chain a strip, so with 19,766 scan flops a chain holds 1,235 or 1,236 flops and
-one load takes 12.4 us at 100 MHz. Inside a strip the flops of one clock branch (the free clock or one clock gate's
-output) follow each other, swept from west to east and back, which keeps the changes of branch few. Where a chain
+``scan_out`` pin on the south edge. After global placement the scan flops are sorted from west to east and cut
+into 16 strips of equal count, one chain a strip, so that every chain runs from the north edge to the south edge and
+ends beside its ``scan_out`` pin. With 19,766 scan flops a chain holds 1,235 or 1,236 flops, and one load takes
+12.4 us at 100 MHz. Inside a strip the flops of one clock branch (the free clock or one clock gate's
+output) follow each other, swept from north to south and back, which keeps the changes of branch few. Where a chain
 does pass from one branch to another, a lockup latch (``DLLx1``, transparent while the clock is low) clocked by the
 launching branch holds the shifted bit through the high phase; the placement of run r07 needed 392 of them. The scan
 flop ``SDFH`` drives only its inverted output, so each flop inverts the chain data. The two flops of the reset

@@ -1,7 +1,8 @@
-# scan chains by location: the scan flops, sorted from north to south, are cut into 16 strips of
-# nearly equal length, one chain a strip. Inside a strip the flops of one clock net follow each
-# other, swept from west to east and back, so that a chain changes clock branch as seldom as
-# possible. Where it does change, a lockup latch clocked by the launching flop's branch, and placed
+# scan chains by location: the scan flops, sorted from west to east, are cut into 16 strips of
+# nearly equal length, one chain a strip, so that every chain runs from the north edge, where its
+# scan_in is, to the south edge, where its scan_out is. Inside a strip the flops of one clock net
+# follow each other, swept from north to south and back, so that a chain changes clock branch as
+# seldom as possible. Where it does change, a lockup latch clocked by the launching flop's branch, and placed
 # beside that flop so that it sits among the branch's other sinks, holds the shifted bit through the
 # high phase. SDFH drives only QN, so each flop inverts the chain.
 set block [ord::get_db_block]
@@ -17,7 +18,7 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst $x $y [[[$inst findITerm CLK] getNet] getName]]
   }
 }
-set flops [lsort -integer -decreasing -index 2 $flops]
+set flops [lsort -integer -index 1 $flops]
 set total [llength $flops]
 if {$total < $chain_count} {
   utl::error FLW 920 "only $total scan flops"
@@ -30,7 +31,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
   set last [expr {($chain + 1) * $total / $chain_count - 1}]
 
-  # clock branches of the strip, taken in the order of their mean x
+  # clock branches of the strip, taken from north to south by their mean y
   set branches {}
   foreach flop [lrange $flops $first $last] {
     dict lappend branches [lindex $flop 3] $flop
@@ -39,17 +40,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   dict for {clock members} $branches {
     set sum 0
     foreach member $members {
-      incr sum [lindex $member 1]
+      incr sum [lindex $member 2]
     }
     lappend order [list $clock [expr {$sum / [llength $members]}]]
   }
-  set order [lsort -integer -index 1 $order]
+  set order [lsort -integer -decreasing -index 1 $order]
 
   # sweep each branch, alternating direction
   set sequence {}
-  set direction -increasing
+  set direction -decreasing
   foreach entry $order {
-    set members [lsort -integer $direction -index 1 [dict get $branches [lindex $entry 0]]]
+    set members [lsort -integer $direction -index 2 [dict get $branches [lindex $entry 0]]]
     set sequence [concat $sequence $members]
     set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
   }
