@@ -101,7 +101,8 @@ Plusargs                         What it checks
                                  MSHRs busy) with a hit behind them that must wait; four reads of a missing line
                                  while hits go on, then a fifth with a hit behind it; a fill with four waiting
                                  reads while the receiver withholds credits; a configuration packet behind a
-                                 fifth read.
+                                 fifth read; a fill 0 to 7 cycles behind a writeback hit in the same set, then
+                                 16 more lines into each set, with one victim a set.
 ``+test=errors``                 Merge into an uncorrectable word, then a read; eviction of a line with an
                                  uncorrectable and a correctable word; poison on either beat of a fill kept
                                  while stored, and on a core writeback kept through eviction; two clean fills

@@ -1,10 +1,12 @@
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_ROOT := $(abspath $(MODEL_DIR)/..)
-MODEL_BUILD := $(MODEL_ROOT)/build/model
+MODEL_BUILD ?= $(MODEL_ROOT)/build/model
 MODEL_RUMUR ?= rumur
 MODEL_CC ?= cc
-MODEL_THREADS ?= 4
+MODEL_THREADS ?= 3
 MODEL_TIME_LIMIT ?= 300
+# address space of one verifier in KB, past which its growing state set fails the run
+MODEL_MEMORY_KB ?= 8000000
 
 # one model at a time, so a parallel make never runs more than MODEL_THREADS threads
 define model_check
@@ -16,10 +18,10 @@ for source in $(1); do \
   $(MODEL_RUMUR) --quiet --threads $(MODEL_THREADS) --output $(MODEL_BUILD)/$$name.c $$source || exit 1; \
   $(MODEL_CC) -O2 -mcx16 -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread || exit 1; \
   start=$$(date +%s); \
-  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; \
-  code=$$?; \
+  code=0; \
+  ( ulimit -v $(MODEL_MEMORY_KB); timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 ) || code=$$?; \
   seconds=$$(( $$(date +%s) - start )); \
-  states=$$(grep -E '^[[:space:]]+[0-9]+ states, [0-9]+ rules fired' $(MODEL_BUILD)/$$name.log | tail -n 1 | sed 's/^[[:space:]]*//'); \
+  states=$$(grep -E '^[[:space:]]+[0-9]+ states, [0-9]+ rules fired' $(MODEL_BUILD)/$$name.log | tail -n 1 | sed 's/^[[:space:]]*//' || true); \
   $(2) \
 done; \
 exit $$status

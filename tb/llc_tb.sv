@@ -1432,6 +1432,43 @@ module llc_tb #(
     final_sweep();
   endtask
 
+  // a fill that reaches L0 while a writeback that hit in its set is at L1 to L3 must wait for the writeback's tag
+  // write; a fill that read the row before that write would write it back without the dirty bit, and the line
+  // would later leave without its victim. The fill is swept from 0 to 7 cycles behind the writeback.
+  task automatic fill_behind_writeback();
+    bit [39:0] written;
+    bit [39:0] missing;
+    int serial;
+    int victims;
+    set_quota(2, 16);
+    wait_idle();
+    for (int offset = 0; offset < 8; offset++) begin
+      latency = 40;
+      written = make_address(21'($urandom), 80 + offset);
+      missing = make_address(21'($urandom), 80 + offset);
+      serial = read(2, written);
+      wait_idle();
+      serial = read(2, missing);
+      while (fills.size() == 0) begin
+        tick();
+      end
+      while (cycle < fills[0].ready - offset) begin
+        tick();
+      end
+      serial = writeback(2, written, random_line(), '1, 2'b00);
+      wait_idle();
+      // inserts at rank 15 push the written line down to rank 0 and out, as a predicted victim
+      latency = 12;
+      victims = victims_seen;
+      for (int i = 0; i < 16; i++) begin
+        serial = read(2, make_address(21'($urandom), 80 + offset));
+        wait_idle();
+      end
+      check(victims_seen == victims + 1, $sformatf("fill %0d cycles behind a writeback: %0d victims, expected 1",
+                                                   offset, victims_seen - victims));
+    end
+  endtask
+
   task automatic test_mshr();
     bit [39:0] warm [8];
     bit [39:0] address;
@@ -1530,6 +1567,8 @@ module llc_tb #(
     other = make_address(21'($urandom), 43);
     serial = writeback(2, other, random_line(), '1, 2'b00);
     wait_idle();
+
+    fill_behind_writeback();
     final_sweep();
   endtask
 

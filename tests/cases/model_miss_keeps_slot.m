@@ -7,9 +7,7 @@ const
   TARGETS: 2;
   CLASS_DEPTH: 2;
   RSP_SLOTS: 2;
-  RSP_DEPTH: 1;
-  MISS_DEPTH: 2;
-  MEM_DEPTH: 1;
+  MISS_SLOTS: 2;
 
   -- response slots taken by a fill, and whether a read that misses keeps its slot
   FILL_SLOTS: TARGETS;
@@ -24,7 +22,7 @@ type
 
   request_t: enum { READ, WB_FULL, WB_PART, CONFIG };
   response_t: enum { LINE, ACK };
-  miss_t: enum { MISS_READ, VICTIM, PARTIAL };
+  miss_t: enum { MISS_READ, MISS_WRITEBACK, MISS_WRITE_PARTIAL };
 
   line_data_t: record
     w0: boolean;
@@ -74,12 +72,12 @@ type
     data: line_data_t;
   end;
 
-  miss_flit_t: record
+  -- one miss-queue entry holds a read miss or a whole line with its two beats
+  miss_entry_t: record
     kind: miss_t;
     line: line_t;
     mshr: mshr_t;
-    beat: beat_t;
-    w: boolean;
+    data: line_data_t;
   end;
 
   fill_order_t: record
@@ -111,24 +109,21 @@ var
   -- response channel
   rsp_queue: array [0..RSP_SLOTS - 1] of response_entry_t;
   rsp_count: 0..RSP_SLOTS;
-  rsp_beat: beat_t;
-  rsp_credit: 0..RSP_DEPTH;
-  receiver_fill: 0..RSP_DEPTH;
+  rsp_second: boolean;
   receiver_open: boolean;
   receiver_id: txn_t;
 
   -- miss channel and memory side
-  miss_queue: array [0..MISS_DEPTH - 1] of miss_flit_t;
-  miss_count: 0..MISS_DEPTH;
-  miss_credit: 0..MEM_DEPTH;
-  memory_fill: 0..MEM_DEPTH;
+  miss_queue: array [0..MISS_SLOTS - 1] of miss_entry_t;
+  miss_count: 0..MISS_SLOTS;
+  miss_second: boolean;
   memory_open: boolean;
   memory_line: line_t;
   memory: array [line_t] of line_data_t;
   fill_order: array [0..MSHRS - 1] of fill_order_t;
   fill_order_count: 0..MSHRS;
 
--- slot accounting
+-- resources
 
 function held_slots(): 0..MSHRS * TARGETS;
 var total: 0..MSHRS * TARGETS;
@@ -150,9 +145,9 @@ begin
   return RSP_SLOTS - rsp_count - held_slots();
 end;
 
-function miss_room(): 0..MISS_DEPTH;
+function miss_room(): 0..MISS_SLOTS;
 begin
-  return MISS_DEPTH - miss_count;
+  return MISS_SLOTS - miss_count;
 end;
 
 function free_mshr(): boolean;
@@ -170,27 +165,13 @@ begin
   return exists m: mshr_t do mshr[m].busy & mshr[m].line = l & mshr[m].count = TARGETS end;
 end;
 
+-- a fill with both flits present goes first, and holds all of class 0 until it issues
 function fill_ready(): boolean;
 begin
   return class1_count = 2;
 end;
 
-function fill_needs_slots(): boolean;
-begin
-  return fill_ready() & free_slots() < FILL_SLOTS;
-end;
-
-function fill_needs_miss_room(): boolean;
-begin
-  return fill_ready() & miss_room() < 2;
-end;
-
-function fill_can_issue(): boolean;
-begin
-  return fill_ready() & !fill_needs_slots() & !fill_needs_miss_room();
-end;
-
--- queue procedures
+-- queues
 
 procedure push_response(kind: response_t; id: txn_t; data: line_data_t);
 begin
@@ -199,38 +180,42 @@ begin
   end;
   rsp_queue[rsp_count].kind := kind;
   rsp_queue[rsp_count].id := id;
-  if kind = LINE then
-    rsp_queue[rsp_count].data := data;
-  else
-    rsp_queue[rsp_count].data.w0 := data.w0;
-    undefine rsp_queue[rsp_count].data.w1;
-  end;
+  rsp_queue[rsp_count].data := data;
   rsp_count := rsp_count + 1;
 end;
 
-procedure push_miss(kind: miss_t; l: line_t; beat: beat_t; w: boolean);
+procedure push_ack(id: txn_t);
 begin
-  if miss_count = MISS_DEPTH then
+  if rsp_count = RSP_SLOTS then
+    error "response queue overflow";
+  end;
+  rsp_queue[rsp_count].kind := ACK;
+  rsp_queue[rsp_count].id := id;
+  undefine rsp_queue[rsp_count].data;
+  rsp_count := rsp_count + 1;
+end;
+
+procedure push_miss(kind: miss_t; l: line_t; data: line_data_t);
+begin
+  if miss_count = MISS_SLOTS then
     error "miss queue overflow";
   end;
   miss_queue[miss_count].kind := kind;
   miss_queue[miss_count].line := l;
-  miss_queue[miss_count].beat := beat;
-  miss_queue[miss_count].w := w;
+  miss_queue[miss_count].data := data;
   undefine miss_queue[miss_count].mshr;
   miss_count := miss_count + 1;
 end;
 
 procedure push_miss_read(l: line_t; m: mshr_t);
 begin
-  if miss_count = MISS_DEPTH then
+  if miss_count = MISS_SLOTS then
     error "miss queue overflow";
   end;
   miss_queue[miss_count].kind := MISS_READ;
   miss_queue[miss_count].line := l;
   miss_queue[miss_count].mshr := m;
-  undefine miss_queue[miss_count].beat;
-  undefine miss_queue[miss_count].w;
+  undefine miss_queue[miss_count].data;
   miss_count := miss_count + 1;
 end;
 
@@ -253,8 +238,7 @@ end;
 procedure evict_victim();
 begin
   if way.valid & way.dirty then
-    push_miss(VICTIM, way.line, 0, way.data.w0);
-    push_miss(VICTIM, way.line, 1, way.data.w1);
+    push_miss(MISS_WRITEBACK, way.line, way.data);
   end;
 end;
 
@@ -309,16 +293,13 @@ begin
 
   undefine rsp_queue;
   rsp_count := 0;
-  rsp_beat := 0;
-  rsp_credit := RSP_DEPTH;
-  receiver_fill := 0;
+  rsp_second := false;
   receiver_open := false;
   undefine receiver_id;
 
   undefine miss_queue;
   miss_count := 0;
-  miss_credit := MEM_DEPTH;
-  memory_fill := 0;
+  miss_second := false;
   memory_open := false;
   undefine memory_line;
   undefine fill_order;
@@ -336,7 +317,7 @@ end;
 
 -- ring stop, class 0
 
-procedure accept_request(op: request_t; id: txn_t; l: line_t; beat: beat_t; w: boolean);
+procedure accept_request(op: request_t; id: txn_t; beat: beat_t);
 begin
   if clearing | class0_count = CLASS_DEPTH then
     error "class 0 flit without queue room";
@@ -344,67 +325,74 @@ begin
   ring_credit[0] := ring_credit[0] - 1;
   class0[class0_count].op := op;
   class0[class0_count].id := id;
-  class0[class0_count].line := l;
   class0[class0_count].beat := beat;
-  class0[class0_count].w := w;
+  if op != CONFIG then
+    class0[class0_count].line := txn[id].line;
+  else
+    undefine class0[class0_count].line;
+  end;
+  undefine class0[class0_count].w;
   class0_count := class0_count + 1;
 end;
 
-ruleset id: txn_t; l: line_t do
-  rule "ring sends read"
-    ring_credit[0] > 0 & !ring_second_beat & !txn[id].busy
-  ==>
-  begin
-    txn[id].busy := true;
-    txn[id].op := READ;
-    txn[id].line := l;
-    txn[id].data := latest[l];
-    accept_request(READ, id, l, 0, false);
-    undefine class0[class0_count - 1].w;
-  end;
-
-  ruleset v: boolean do
-    rule "ring sends full writeback"
+ruleset id: txn_t do
+  ruleset l: line_t do
+    rule "ring sends read"
       ring_credit[0] > 0 & !ring_second_beat & !txn[id].busy
     ==>
     begin
       txn[id].busy := true;
-      txn[id].op := WB_FULL;
+      txn[id].op := READ;
       txn[id].line := l;
-      txn[id].data.w0 := v;
-      txn[id].data.w1 := v;
-      latest[l] := txn[id].data;
-      accept_request(WB_FULL, id, l, 0, v);
-      ring_second_beat := true;
-      ring_second_id := id;
+      txn[id].data := latest[l];
+      accept_request(READ, id, 0);
     end;
 
-    rule "ring sends partial writeback"
-      ring_credit[0] > 0 & !ring_second_beat & !txn[id].busy
-    ==>
-    begin
-      txn[id].busy := true;
-      txn[id].op := WB_PART;
-      txn[id].line := l;
-      txn[id].data.w0 := v;
-      undefine txn[id].data.w1;
-      latest[l].w0 := v;
-      accept_request(WB_PART, id, l, 0, v);
-      ring_second_beat := true;
-      ring_second_id := id;
+    ruleset v: boolean do
+      rule "ring sends full writeback"
+        ring_credit[0] > 0 & !ring_second_beat & !txn[id].busy
+      ==>
+      begin
+        txn[id].busy := true;
+        txn[id].op := WB_FULL;
+        txn[id].line := l;
+        txn[id].data.w0 := v;
+        txn[id].data.w1 := v;
+        latest[l] := txn[id].data;
+        accept_request(WB_FULL, id, 0);
+        class0[class0_count - 1].w := v;
+        ring_second_beat := true;
+        ring_second_id := id;
+      end;
+
+      rule "ring sends partial writeback"
+        ring_credit[0] > 0 & !ring_second_beat & !txn[id].busy
+      ==>
+      begin
+        txn[id].busy := true;
+        txn[id].op := WB_PART;
+        txn[id].line := l;
+        txn[id].data.w0 := v;
+        undefine txn[id].data.w1;
+        latest[l].w0 := v;
+        accept_request(WB_PART, id, 0);
+        class0[class0_count - 1].w := v;
+        ring_second_beat := true;
+        ring_second_id := id;
+      end;
     end;
   end;
 
+  -- a configuration packet addresses a register, not a line
   rule "ring sends configuration packet"
     ring_credit[0] > 0 & !ring_second_beat & !txn[id].busy
   ==>
   begin
     txn[id].busy := true;
     txn[id].op := CONFIG;
-    txn[id].line := l;
+    undefine txn[id].line;
     undefine txn[id].data;
-    accept_request(CONFIG, id, l, 0, false);
-    undefine class0[class0_count - 1].w;
+    accept_request(CONFIG, id, 0);
   end;
 end;
 
@@ -414,11 +402,9 @@ rule "ring sends writeback beat 1"
 var id: txn_t;
 begin
   id := ring_second_id;
+  accept_request(txn[id].op, id, 1);
   if txn[id].op = WB_FULL then
-    accept_request(WB_FULL, id, txn[id].line, 1, txn[id].data.w1);
-  else
-    accept_request(WB_PART, id, txn[id].line, 1, false);
-    undefine class0[class0_count - 1].w;
+    class0[class0_count - 1].w := txn[id].data.w1;
   end;
   undefine txn[id].data;
   ring_second_beat := false;
@@ -463,7 +449,7 @@ end;
 -- slice issue, class 1
 
 rule "slice issues fill"
-  fill_can_issue()
+  fill_ready() & free_slots() >= FILL_SLOTS & miss_room() >= 1
 ==>
 var m: mshr_t;
     l: line_t;
@@ -506,11 +492,11 @@ begin
   ring_credit[1] := ring_credit[1] + 2;
 end;
 
--- slice issue, class 0
+-- slice issue, class 0: every operation takes a response slot, reads and writebacks a miss-queue entry
 
 function request_ready(): boolean;
 begin
-  if class0_count = 0 then
+  if class0_count = 0 | fill_ready() | free_slots() < 1 then
     return false;
   end;
   if class0[0].op = WB_FULL | class0[0].op = WB_PART then
@@ -519,28 +505,8 @@ begin
   return true;
 end;
 
-function class0_may_issue(needs_miss_room: 0..2): boolean;
-begin
-  if !request_ready() then
-    return false;
-  end;
-  if free_slots() < 1 | miss_room() < needs_miss_room then
-    return false;
-  end;
-  if fill_can_issue() then
-    return false;
-  end;
-  if fill_needs_slots() then
-    return false;
-  end;
-  if fill_needs_miss_room() & needs_miss_room > 0 then
-    return false;
-  end;
-  return true;
-end;
-
 rule "slice issues read"
-  class0_may_issue(1) & class0[0].op = READ & free_mshr() & !read_must_wait(class0[0].line)
+  request_ready() & class0[0].op = READ & free_mshr() & miss_room() >= 1 & !read_must_wait(class0[0].line)
 ==>
 var id: txn_t;
     l: line_t;
@@ -583,12 +549,12 @@ begin
 end;
 
 rule "slice issues writeback"
-  class0_may_issue(2) & (class0[0].op = WB_FULL | class0[0].op = WB_PART) & !line_has_mshr(class0[0].line)
+  request_ready() & (class0[0].op = WB_FULL | class0[0].op = WB_PART) & miss_room() >= 1
+  & !line_has_mshr(class0[0].line)
 ==>
 var id: txn_t;
     l: line_t;
     data: line_data_t;
-    ack: line_data_t;
 begin
   if class0[1].beat != 1 | class0[1].id != class0[0].id | class0[0].beat != 0 then
     error "writeback beats out of order";
@@ -613,41 +579,30 @@ begin
     way.dirty := true;
     way.data := data;
   else
-    push_miss(PARTIAL, l, 0, data.w0);
-    push_miss(PARTIAL, l, 1, false);
-    undefine miss_queue[miss_count - 1].w;
+    push_miss(MISS_WRITE_PARTIAL, l, data);
   end;
 
-  ack.w0 := false;
-  push_response(ACK, id, ack);
-  undefine rsp_queue[rsp_count - 1].data;
+  push_ack(id);
   pop_class0(2);
 end;
 
-rule "slice issues config packet"
-  class0_may_issue(0) & class0[0].op = CONFIG & !line_has_mshr(class0[0].line)
+-- configuration packets are not held by MSHRs
+rule "slice issues configuration packet"
+  request_ready() & class0[0].op = CONFIG
 ==>
-var ack: line_data_t;
 begin
-  ack.w0 := false;
-  push_response(ACK, class0[0].id, ack);
-  undefine rsp_queue[rsp_count - 1].data;
+  push_ack(class0[0].id);
   pop_class0(1);
 end;
 
--- response channel
+-- response channel: the second beat of a line follows its first
 
 rule "slice sends response flit"
-  rsp_count > 0 & rsp_credit > 0
+  rsp_count > 0
 ==>
 var id: txn_t;
     last: boolean;
 begin
-  if receiver_fill = RSP_DEPTH then
-    error "response flit without receiver room";
-  end;
-  rsp_credit := rsp_credit - 1;
-  receiver_fill := receiver_fill + 1;
   id := rsp_queue[0].id;
   last := true;
 
@@ -658,7 +613,7 @@ begin
     if txn[id].op != READ then
       error "line response for a non-read";
     end;
-    if rsp_beat = 0 then
+    if !rsp_second then
       if receiver_open then
         error "line beats interleaved";
       end;
@@ -667,7 +622,7 @@ begin
       end;
       receiver_open := true;
       receiver_id := id;
-      rsp_beat := 1;
+      rsp_second := true;
       last := false;
     else
       if !receiver_open | receiver_id != id then
@@ -678,7 +633,7 @@ begin
       end;
       receiver_open := false;
       undefine receiver_id;
-      rsp_beat := 0;
+      rsp_second := false;
     end;
   else
     if txn[id].op = READ then
@@ -701,71 +656,58 @@ begin
   end;
 end;
 
-rule "receiver returns response credit"
-  receiver_fill > 0
-==>
-begin
-  receiver_fill := receiver_fill - 1;
-  rsp_credit := rsp_credit + 1;
-end;
-
--- miss channel and memory side
+-- miss channel and memory side, served in order
 
 rule "slice sends miss flit"
-  miss_count > 0 & miss_credit > 0
+  miss_count > 0
 ==>
-var flit: miss_flit_t;
+var entry: miss_entry_t;
+    last: boolean;
 begin
-  if memory_fill = MEM_DEPTH then
-    error "miss flit without memory room";
-  end;
-  miss_credit := miss_credit - 1;
-  memory_fill := memory_fill + 1;
-  flit := miss_queue[0];
-  for i: 0..MISS_DEPTH - 1 do
-    if i + 1 < MISS_DEPTH then
-      miss_queue[i] := miss_queue[i + 1];
-    end;
-  end;
-  undefine miss_queue[MISS_DEPTH - 1];
-  miss_count := miss_count - 1;
+  entry := miss_queue[0];
+  last := true;
 
-  if flit.kind = MISS_READ then
+  if entry.kind = MISS_READ then
     if memory_open then
       error "miss inside a two-beat write";
     end;
     if fill_order_count = MSHRS then
       error "more misses than MSHRs";
     end;
-    fill_order[fill_order_count].mshr := flit.mshr;
-    fill_order[fill_order_count].line := flit.line;
-    fill_order[fill_order_count].data := memory[flit.line];
+    fill_order[fill_order_count].mshr := entry.mshr;
+    fill_order[fill_order_count].line := entry.line;
+    fill_order[fill_order_count].data := memory[entry.line];
     fill_order_count := fill_order_count + 1;
-  elsif flit.beat = 0 then
+  elsif !miss_second then
     if memory_open then
       error "write beats interleaved";
     end;
-    memory[flit.line].w0 := flit.w;
+    memory[entry.line].w0 := entry.data.w0;
     memory_open := true;
-    memory_line := flit.line;
+    memory_line := entry.line;
+    miss_second := true;
+    last := false;
   else
-    if !memory_open | memory_line != flit.line then
+    if !memory_open | memory_line != entry.line then
       error "write beat 1 without its beat 0";
     end;
-    if flit.kind = VICTIM then
-      memory[flit.line].w1 := flit.w;
+    if entry.kind = MISS_WRITEBACK then
+      memory[entry.line].w1 := entry.data.w1;
     end;
     memory_open := false;
     undefine memory_line;
+    miss_second := false;
   end;
-end;
 
-rule "memory returns miss credit"
-  memory_fill > 0
-==>
-begin
-  memory_fill := memory_fill - 1;
-  miss_credit := miss_credit + 1;
+  if last then
+    for i: 0..MISS_SLOTS - 1 do
+      if i + 1 < MISS_SLOTS then
+        miss_queue[i] := miss_queue[i + 1];
+      end;
+    end;
+    undefine miss_queue[MISS_SLOTS - 1];
+    miss_count := miss_count - 1;
+  end;
 end;
 
 -- credit loops
@@ -775,12 +717,6 @@ invariant "class 0 credit loop"
 
 invariant "class 1 credit loop"
   clearing | ring_credit[1] + class1_count = CLASS_DEPTH;
-
-invariant "response credit loop"
-  rsp_credit + receiver_fill = RSP_DEPTH;
-
-invariant "miss credit loop"
-  miss_credit + memory_fill = MEM_DEPTH;
 
 -- MSHR ownership
 

@@ -177,9 +177,13 @@ First pass (r12 to r14):
   pending write's set and row (write_set_q, write_row_q) are read only while write_q is high, which is only in the
   cycle after a load, and the last write's copies take them in that same cycle; a change made while the enable is
   low is therefore always overwritten before it is read. No test can catch it; this is reasoning, not a proof.
-- The pipeline model follows the plan's stage list; the RTL writes tags at L3 and retires MSHRs later, and that
-  timing is not model-checked (doc/models.rst).
-- The protocol model holds configuration packets on a matching MSHR, which the slice does not.
+- The pipeline model follows the RTL cycle by cycle, but in one set of three ways with four operations per run, from
+  a set that already holds two lines, with receivers that never hold a credit and without a liveness property;
+  longer runs outside `make model` (five operations, receivers holding credits, faults in any cycle, liveness)
+  found no error. The message model returns outbound credits at once. doc/models.rst lists what each leaves out.
+  One set means that different-set behaviour is not model-checked: by reading of the RTL, with stuck bits in two
+  sets a fill can replace the corrected row between an operation's cancel and its reissue, so that the operation
+  is cancelled twice (bounded by the fills outstanding, so no livelock), against the pipeline chapter's one cancel.
 
 ## Building and testing
 
@@ -195,7 +199,7 @@ check and `signoff run --early` on the placed database. It takes about 45 minute
 | `make check-place-cases` | each bad input in `tests/cases/` must make its check fail |
 | `make function` | the sign-off command's function group: lock, design, bench, coverage, mutants |
 | `make bench`, `make bench-partitions`, `make bench-cases` | the testbench's runs with Verilator, the extra builds at other partition counts, and the deliberate RTL faults the bench must catch |
-| `make model` | the Murphi models of the protocol and the pipeline (needs the Debian package rumur; outside CI) |
+| `make model`, `make model-bad` | the Murphi models of the protocol and the pipeline, each within five minutes on three threads and 8 GB, and the broken copies in tests/cases that must fail (needs the Debian package rumur; outside CI) |
 | `make layout` | the clock tree, global and detailed routing, fill, final database and GDS after placement |
 | `make layout-picture` | the routed layout with its wires, into build/flow/layout.png |
 | `make eco` | setup and hold repair on the routed database with extracted parasitics, and the changed nets routed again (fails in this OpenROAD, run record r14) |
