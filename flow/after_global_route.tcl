@@ -35,9 +35,13 @@ global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_
 estimate_parasitics -global_routing
 grt_slacks "global route, after setup repair"
 
-# the hold repair is bounded: on r15's trial tree it placed about one buffer a second without moving the
-# inbound port registers' worst endpoint, and what it leaves stands in the stage's report
-repair_timing_helper -hold -max_iterations 300
+# the hold repair is bounded by the buffers it may add, 2% of the instances: on r15's tree it placed about
+# one buffer every 1.6 s and ran past 400 iterations without moving the worst endpoint, and -max_iterations
+# does not bound it. Reaching the bound (RSZ-0060) ends the repair and not the stage; what it leaves
+# stands in the stage's report.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 2} message]} {
+  puts "hold repair ended: $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_repair_hold.rpt]
