@@ -64,7 +64,9 @@ foreach corner $::env(CORNERS) {
   }
 }
 
-# the global routes' parasitics, for the clock check at this stage (make check-clock CHECK_SPEF=...)
+# the global routes' parasitics, one file a corner (5_1_grt_slow.spef, 5_1_grt_fast.spef), for the
+# clock check at this stage (make check-clock FINAL_ODB=... FINAL_SPEF=...). On r15's tree they left 79
+# clock nets without parasitics, the upper tree's among them, so that check could not be made there.
 estimate_parasitics -global_routing -spef_file [file join $::env(RESULTS_DIR) 5_1_grt.spef]
 
 # the detailed router reads the guides of the routes as they now stand

@@ -225,6 +225,17 @@ extracted parasitics; for r12 and r14 from the sign-off's own extraction and tim
      - not routed
      - as r13
      - not recorded
+   * - r15 S
+     - r15's floorplan and pins placed again with the chains as strips from west to east (59525e5), tree and
+       global route with the flow of f066c04
+     - 4 threads
+     - +0.1 global route after repair (-50.0 before; tree stage -52.1)
+     - 0.00 global route after repair
+     - -19.3 ps slow, -41.8 ps fast before the hold repair
+     - 0 after 4 extra iterations
+     - not routed
+     - as r13
+     - 619 lockup latches
 
 Records: r01_first_placement.rst, r02_south_band.rst, r03_four_partitions.rst, r04_write_line_register.rst,
 r05_commit_four_partitions.rst, r06_buffered_placement.rst, r07_first_layout.rst,

@@ -135,7 +135,62 @@ sites are the floorplan's, and the early sign-off run passes placement, exceptio
 scan_out buffers at their ports the tree stage reads -91.0 ps at SS (scan_out[9]; TNS -0.46 ns), +10.1 ps at FF,
 and hold +27.5 and +3.8 ps after the stage's repair (placement estimate), against -426.2 ps for the same tree on
 the first placement. The scan_out paths still lead, because a chain that is a strip of the north half ends about
-300 um from its port. Its global route was still running when this record was written.
+300 um from its port.
+
+Its global-route stage, on 6 threads:
+
+.. code-block:: text
+
+   Took 698 seconds: pin_access
+   Took 208 seconds: global_route ... (5 extra congestion iterations, no overflow, 1,884,245 um of wire)
+   global route, before repair, slow: worst setup slack -123.6 ps, total -1914.4 ps, worst hold slack -46.8 ps, 144 slew
+   global route, before repair, fast: worst setup slack 87.0 ps, total 0.0 ps, worst hold slack -66.5 ps
+   Took 758 seconds: repair_design -verbose -cap_margin 20 -slew_margin 20
+   global route, after design repair, slow: worst setup slack -100.1 ps, total -1559.2 ps, 2 slew misses
+   Took 236 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -setup -verbose
+   global route, after setup repair, slow: worst setup slack -73.7 ps, total -73.7 ps, worst hold slack -46.8 ps
+   global route, after setup repair, fast: worst setup slack 85.3 ps, total 0.0 ps, worst hold slack -66.5 ps
+
+Setup at SS thus ends at one endpoint, a scan_out port (-73.7 ps). The hold repair (with ``-max_iterations 300``,
+which turned out not to bound it) ran 27 minutes: by its 540th iteration it had placed 1,192 buffers and taken the
+total from -4.80 to -0.45 ns, but its worst endpoint, the scan input of an inbound class-queue register
+(``u_in_port.g_class[1].g_entry[7].data_q[150]``, -52.3 ps), had not moved, and the run was stopped, so the stage
+wrote no database. The repair is now bounded by the buffers it may add (2% of the instances), untried.
+
+Chains from north to south (trial S)
+------------------------------------
+
+From r15's floorplan and pins, global placement was run again with the chains cut into strips from west to east,
+each running from the north edge to the south edge (commit 59525e5). The floorplan check is clean; the chains need
+619 lockup latches against 401. At the tree stage it reads -52.1 ps at SS (TNS -0.22 ns), on data decoder and word
+registers (``u_data.decoded[190]``, ``u_data.g_word[5].word_q[30]``), with no scan_out port among the misses,
+against -91.0 ps on r15; hold +27.9 and +8.1 ps.
+
+Its global-route stage ran with the flow of commit f066c04 (the hold repair bounded by added buffers) on 4
+threads, beside other runs:
+
+.. code-block:: text
+
+   Took 1125 seconds: pin_access
+   Took 310 seconds: global_route ... (4 extra congestion iterations, no overflow)
+   global route, before repair, slow: worst setup slack -50.0 ps, total -1203.1 ps, worst hold slack -19.6 ps, 91 slew
+   global route, before repair, fast: worst setup slack 189.5 ps, total 0.0 ps, worst hold slack -41.8 ps
+   Took 449 seconds: repair_design -verbose -cap_margin 20 -slew_margin 20
+   global route, after design repair, slow: worst setup slack -61.3 ps, total -1620.1 ps, 0 slew misses
+   Took 108 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -setup -verbose
+   global route, after setup repair, slow: worst setup slack 0.1 ps, total 0.0 ps, worst hold slack -19.3 ps
+   global route, after setup repair, fast: worst setup slack 189.5 ps, total 0.0 ps, worst hold slack -41.8 ps
+
+So setup at SS is met on the global routes, with no slew or capacitance miss, and hold misses by 19.3 ps at SS and
+41.8 ps at FF ahead of the stage's hold repair, which was still running when this record was written.
+
+The tree on the global routes
+-----------------------------
+
+To judge the tree on the global routes' parasitics, r15's tree database was routed globally again in a session of
+its own and its estimate written as SPEF (one file a corner). ``make check-clock`` on it failed, as it must:
+79 clock nets, the upper tree's ``clock_branch`` and hubs among them, had no parasitics in the SPEF, so the
+insertion and skew on the global routes are not measured.
 
 Not run
 -------

@@ -21,14 +21,15 @@ at global route (run record r15). Its gates, as the closure plan sets them befor
 
 | Gate | Bar | Measured | Run |
 |---|---|---|---|
-| Global-route overflow | none, a few extra iterations | none after 6 extra congestion iterations, 1.90 m of wire (r13: 21 iterations); the tag row's channels no longer overflow | r15 trial Z (tree of 164bfa1, clocks on M4 to M7) |
-| Setup at SS on the global routes | no worse than -30 ps | -373.6 ps after the stage's repairs (TNS -1.42 ns), on scan_out paths in mode `func`; the committed flow's own run reads -91.0 ps at the tree stage (r09 on the old tree: -8.5 ps) | r15 trial Z; r15 (164bfa1) tree stage |
-| Hold at SS and FF after the stage's repair | at least 0 | -120.3 ps at SS, -129.5 ps at FF before the hold repair, on the inbound port registers; the repair placed 289 buffers in 5 minutes without moving the worst endpoint and was stopped | r15 trial Z |
-| Insertion and skew at SS (`make check-clock`) | at most 320 ps and 70 ps | 462.0 to 692.6 ps, skew 230.6 ps, on the placement estimate at the tree stage; four other trees read skew 271 to 413 ps | r15 trial Z |
+| Global-route overflow | none, a few extra iterations | none after 4 extra congestion iterations (r15: 5, 1.88 m of wire; r13: 21); the tag row's channels no longer overflow | r15 S (flow of f066c04), r15 (164bfa1) |
+| Setup at SS on the global routes | no worse than -30 ps | +0.1 ps after the stage's repairs (before them -50.0 ps, TNS -1.20 ns), no slew or capacitance miss; with the old chains (r15) -73.7 ps on one scan_out port | r15 S; r15 |
+| Hold at SS and FF after the stage's repair | at least 0 | -19.3 ps at SS, -41.8 ps at FF before the hold repair; on r15 the repair ran 27 minutes (1,192 buffers, total -4.80 to -0.45 ns) without moving its worst endpoint, -52.3 ps, and was stopped; the repair is now bounded, and its result on S was not in when this was written | r15 S; r15 |
+| Insertion and skew at SS (`make check-clock`) | at most 320 ps and 70 ps | 462.0 to 692.6 ps, skew 230.6 ps, on the placement estimate at the tree stage; four other trees read skew 271 to 413 ps; on the global routes not measured (their SPEF leaves 79 clock nets without parasitics, the check fails) | r15 trial Z |
 | Port-register skew | at most 50 ps | 117.6 ps about the mean (counted with the clock gates of port-fed enables) | r15 trial Z |
 | Static drop, the project's analysis at the 27 bump sites | 3% (21.0 mV) at sign-off | 24.5 mV worst on VDD, 25.9 mV on VSS on r13's placement with the new grid, against 58.1 and 49.6 mV with r13's grid, which the sign-off read at 43.5 and 38.9 mV | r15 grid study |
 
-The tree misses its budget by about a factor of two, so detailed routing has not been started on the new floorplan.
+The tree misses its budget by about a factor of two and hold is not met at global route, so detailed routing has not
+been started on the new floorplan.
 
 ## Targets and results of the last sign-off run
 
@@ -84,15 +85,16 @@ Second pass (r15, commits 164bfa1 and later):
   686.0 ps. Replacing the builder by ribs (W) left star nets of 32 to 64 loads over 115 x 100 um, whose far ends
   came 288 ps late. The next tree needs fewer upper stages and no net above about 10 loads; the estimate reads
   the double-width upper nets at single width, so the global route's figures decide.
-- Hold at global route: the inbound port registers arrive about 120 ps after the port budgets' reference, so
-  every input path misses hold by up to 130 ps. The global-route stage's new hold repair placed 289 buffers in
-  5 minutes without moving the worst endpoint, so hold cannot reach zero there until the tree holds the port
-  registers near the mean. The routed-database repair (`make eco`) is still the one that fails in this OpenROAD
+- Hold at global route: on trial Z the inbound port registers arrived about 120 ps after the port budgets'
+  reference, and the stage's hold repair placed 289 buffers in 5 minutes without moving the worst endpoint; on
+  r15 hold read -46.8/-66.5 ps before the repair, which ran 27 minutes without moving its worst endpoint (-52.3 ps,
+  an inbound class-queue register's scan input), and on S -19.3/-41.8 ps. The repair is now bounded by the buffers
+  it may add; hold cannot be expected to reach zero there until the tree holds the port registers near the mean. The routed-database repair (`make eco`) is still the one that fails in this OpenROAD
   (run record r14); it has not been cut down to a smallest crashing case yet.
-- Setup in mode `func` at the tree stage: the scan_out ports (budget 530 ps outside) read -91.0 ps on the committed
-  flow, since the chains are strips from north to south and a northern chain's last flop lies about 300 um from
-  its port on the south edge; chains cut into strips from west to east, each running north to south, would end
-  beside their ports. The register paths behind the data decoders (u_data.decoded) read -40.0 ps.
+- Setup: with the chains now strips from west to east, each ending beside its scan_out pin (trial S), setup at SS
+  is met on the global routes after the stage's repair (+0.1 ps); the data decoder and word registers behind the
+  data macros lead at the tree stage (-52.1 ps). With the old chains, a northern chain's last flop lay about 300
+  um from its port and the scan_out ports read -91.0 ps (r15).
 - Static drop: the new grid reads 24.5 mV worst in the project's own analysis (about 18 mV at sign-off by the
   ratio of the two on r13's layout), not yet measured by the sign-off on a built layout.
 - Tag row: the two banks of a way half share one row multiplexer and half of the write row register, so 512 wires
