@@ -230,6 +230,24 @@ The half buffers are reached within about 170 ps, the clock gate, the local leve
 about 145 ps, and about 50 ps is left as margin against the limit. Skew comes from the spread of the levels below
 the half buffers, since the half buffers themselves arrive together.
 
+Measured at the tree stage on the placement estimate, which reads every clock wire at single-width M5 (run record
+r15, tree Z), the budget is missed:
+
+============================================ ================
+Point                                        Measured (ps)
+============================================ ================
+Root buffer's output                         36
+Branch buffer's input                        119
+Hubs' inputs                                 195
+Half buffers' outputs                        298 to 300
+Flops                                        462 to 686
+Macro clock pins                             545 to 693
+Limit                                        350
+============================================ ================
+
+The upper stages take 23 to 76 ps each against the table's 20 to 35, and the stock builder puts up to three binary
+levels ahead of each clock gate and four below it, against the one level of the table.
+
 Hold budget
 ~~~~~~~~~~~
 
