@@ -182,7 +182,11 @@ threads, beside other runs:
    global route, after setup repair, fast: worst setup slack 189.5 ps, total 0.0 ps, worst hold slack -41.8 ps
 
 So setup at SS is met on the global routes, with no slew or capacitance miss, and hold misses by 19.3 ps at SS and
-41.8 ps at FF ahead of the stage's hold repair, which was still running when this record was written.
+41.8 ps at FF ahead of the stage's hold repair. That repair ran for 53 minutes here: by its 490th iteration it had
+placed 1,260 buffers and taken the total from about -5.2 to -0.60 ns, and its worst endpoint stood at -23.0 ps,
+the scan input of an inbound class-queue register (``u_in_port.g_class[1].g_entry[2].data_q[150]``), with its
+bound of 2% of the instances not yet reached. The run ended with the working session, before the stage wrote its
+database.
 
 The tree on the global routes
 -----------------------------

@@ -23,7 +23,7 @@ at global route (run record r15). Its gates, as the closure plan sets them befor
 |---|---|---|---|
 | Global-route overflow | none, a few extra iterations | none after 4 extra congestion iterations (r15: 5, 1.88 m of wire; r13: 21); the tag row's channels no longer overflow | r15 S (flow of f066c04), r15 (164bfa1) |
 | Setup at SS on the global routes | no worse than -30 ps | +0.1 ps after the stage's repairs (before them -50.0 ps, TNS -1.20 ns), no slew or capacitance miss; with the old chains (r15) -73.7 ps on one scan_out port | r15 S; r15 |
-| Hold at SS and FF after the stage's repair | at least 0 | -19.3 ps at SS, -41.8 ps at FF before the hold repair; on r15 the repair ran 27 minutes (1,192 buffers, total -4.80 to -0.45 ns) without moving its worst endpoint, -52.3 ps, and was stopped; the repair is now bounded, and its result on S was not in when this was written | r15 S; r15 |
+| Hold at SS and FF after the stage's repair | at least 0 | -19.3 ps at SS, -41.8 ps at FF before the hold repair; after 53 minutes of it (1,260 buffers) -23.0 ps worst, TNS -0.60 ns, on an inbound class-queue register's scan input, its bound not yet reached when the run ended; on r15 the unbounded repair ran 27 minutes (1,192 buffers) without moving its worst endpoint, -52.3 ps | r15 S; r15 |
 | Insertion and skew at SS (`make check-clock`) | at most 320 ps and 70 ps | 462.0 to 692.6 ps, skew 230.6 ps, on the placement estimate at the tree stage; four other trees read skew 271 to 413 ps; on the global routes not measured (their SPEF leaves 79 clock nets without parasitics, the check fails) | r15 trial Z |
 | Port-register skew | at most 50 ps | 117.6 ps about the mean (counted with the clock gates of port-fed enables) | r15 trial Z |
 | Static drop, the project's analysis at the 27 bump sites | 3% (21.0 mV) at sign-off | 24.5 mV worst on VDD, 25.9 mV on VSS on r13's placement with the new grid, against 58.1 and 49.6 mV with r13's grid, which the sign-off read at 43.5 and 38.9 mV | r15 grid study |
