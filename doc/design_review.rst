@@ -162,22 +162,27 @@ arithmetic from the kit's tables; the others name the run that measured them.
        235 ps and its latest flops at 365 to 400 ps, over the 350 ps limit.
      - serious
      - Measured: 436 to 771 ps at the tree stage on the placement estimate (r15). The tree was redone (the
-       stock builder below the half buffers, one stage less, a repeater on the root feed, firm upper buffers).
-     - r15, ``make check-clock``
+       stock builder below the half buffers, one stage less, a repeater on the root feed, firm upper buffers),
+       and read 400 to 580 ps on the global routes (r16). Redone again with one planned group level above the
+       gates and the builder's upper levels taken out (T6): 356 to 480 ps on the global routes, still over.
+     - r15, r16, ``make check-clock``
    * - P3
      - Skew at SS. Nothing balances the subtrees, and plain and gated flops pass different numbers of stages
        with different loads, so the spread below the taps is estimated at about 70 ps before wire differences.
      - serious
      - Level buffers stand for clock gates ahead of plain flops; the builder builds every level below the half
-       buffers. Measured at the tree stage (r15).
-     - r15, ``make check-clock``
+       buffers. Measured at the tree stage (r15), and 180.0 ps on the global routes (r16). With register groups
+       of at most 64 within 64 um, every gate driving its leaves itself (T6): 124.9 ps on the global routes,
+       nine flops of ten within 65 ps.
+     - r15, r16, ``make check-clock``
    * - P4
      - Leaves, clock-pin slew, port skew and port hold. The builder's clustering limits are ignored for small
        nets, no 60 ps target reaches any tool, and an ICG that drives its registers directly breaks 60 ps.
      - serious
-     - Open. The builder builds a tree below every gate copy; clock-pin slew is measured by the sign-off's
-       clocks check.
-     - open
+     - The builder builds the leaves below every gate copy; on the earlier tree 728 clock pins stood over
+       60 ps on the estimate (r16), on T6 two (64.7 ps), and the port registers spread 45.9 ps about their mean
+       on T6's global routes. The sign-off's clocks check judges the routed tree.
+     - r16, ``make check-clock``; open at sign-off
    * - P5
      - The supply is 0.70 V, so 3% is 21.0 mV. The specification compared the project's own analysis (24.5 mV
        worst for the chosen grid) with about 27 mV.
@@ -210,8 +215,10 @@ arithmetic from the kit's tables; the others name the run that measured them.
      - The global-route stage now repairs hold; r10 measured about 10 endpoints a minute there. The hold
        budget counts a buffer the flow may not use.
      - moderate
-     - Open: the repair's time is measured on the first global route with the new tree (r15).
-     - r15
+     - Measured: 55 minutes and 2,419 buffers on r16, 32 minutes and 1,416 buffers on T6, both ending with
+       hold met; the design repair after it broke hold again on r16 (-21.8 ps at FF), so setup and hold are
+       repaired once more after it.
+     - r16
    * - P10
      - Clocks held to M6 and M7 need a via stack from M1 at every sink and crowd two layers.
      - moderate
@@ -234,8 +241,9 @@ arithmetic from the kit's tables; the others name the run that measured them.
      - A macro's clock buffer stood on its clock pin, inside the macro's halo, and the register file's two
        buffers overlapped.
      - minor
-     - The buffer stands beside its leaf buffer and drives the wire to the pin.
-     - flow/macro_clocks.tcl
+     - The buffer stood beside its leaf buffer and drove the wire to the pin, up to 84 um with 148 to 165 ps
+       of slew (r16); each pin now has a leaf buffer just outside the macro edge, fed by a level buffer.
+     - flow/macro_clocks.tcl, r16
    * - P14
      - The root feed was 217 um unrepeated against the plan's 150 um.
      - minor

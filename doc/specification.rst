@@ -187,19 +187,22 @@ the stock builder adds the levels below it.
 - From the branch point one feed runs north to the hub of the north tap row, in the middle of the compare band,
   and one runs south to the hub of the south tap row, in the middle of the south band. Both are 133 um long, so
   north and south arrive together by construction, and the southern one crosses the data row in one segment.
-- Each hub drives two half buffers, a quarter of the core width to each side. Every half buffer is thus reached
-  from the branch point through the same two stages and the same 133 + 115 um of wire.
-- Below each half buffer the stock builder reaches the clock gates of its half and two level buffers, one for the
-  plain flops of each quarter. A level buffer stands at the centre of its flops, where a clock gate would stand,
-  so that plain and gated flops pass the same number of stages. Below the gates and the level buffers the builder
-  clusters the flops into leaves of at most 30 flops within 30 um, about 30 fF at the slow corner. No delay
-  buffers are added to balance one group against another.
-- A clock gate is cloned for every quarter that holds at least 8 of its registers, and smaller groups join the
-  gate's nearest quarter on the same side of the data row. Each copy is placed at the centre of its registers and
-  sized for them (``ICGx2`` up to 16 flops, ``ICGx3`` up to 48, ``ICGx5`` above).
-- The macro clock pins leave the net before the tree is built. Each gets a buffer of its own beside the nearest
-  leaf buffer of the plain flops, driven from the same parent, so that it arrives with that leaf, and the buffer
-  drives the wire to the pin.
+- Each hub drives the half buffers of its tap row, a quarter of the core width to each side. Every half buffer is
+  thus reached from the branch point through the same two stages and the same 133 + 115 um of wire. A half
+  buffer drives at most 4 group buffers; a half that holds more groups gets further half buffers side by side.
+- The clock gates and the plain flops of each half are cut into register groups of at most 64 registers within
+  64 um. Every group of a gate's registers gets a copy of the gate (``ICGx5`` SLVT), and every group of plain flops
+  a level buffer (``BUFx12f``), each at the centre of its group, so that plain and gated flops pass the same
+  stages. A group under 8 registers joins the gate's nearest group if the two stay within the span.
+- The gates and level buffers of a half are gathered into groups of at most 32, each driven by a group buffer
+  (``BUFx24``) at its centre: the one planned level above the gates.
+- Below each gate and level buffer the stock builder places the leaves, at most 30 flops within 30 um (about
+  30 fF at the slow corner), without its repair of long clock wires. Each buffer of the builder that drives only
+  other buffers is taken out, so that the gate drives its leaf buffers itself. A gate that drives 6 or more
+  leaves becomes ``ICGx8DC``. No delay buffers are added to balance one group against another.
+- The macro clock pins leave the net before the tree is built. Pins within 60 um, at most 4, share a level buffer
+  driven by the nearest group buffer, and each pin has a leaf buffer of its own just outside the macro edge, so
+  that a macro pin passes the same stages as a register.
 
 The upper tree's buffers are firm, so that legalizing moves other cells and not them. Its nets have double width
 and double spacing, and every clock net is routed on M4 to M7.
@@ -218,35 +221,44 @@ Feed, repeater and branch buffer             217       65
 Feed to a hub and the hub buffer             133       35
 Hub to a half buffer and the half buffer     115       35
 Reaching the half buffers' outputs           465       155
-Builder's level above the gates              60        35
-Clock gate or level buffer                   0         40
-Builder's level above the leaves             30        30
+Group buffer above the gates                 60        35
+Clock gate or level buffer                   30        40
 Leaf buffer and leaf wire                    30        40
-Total to the latest flop                     585       300
+Total to the latest flop                     585       270
 Limit                                                  350
 ============================================ ========= ================
 
-The half buffers are reached within about 170 ps, the clock gate, the local levels and the leaf take at most
-about 145 ps, and about 50 ps is left as margin against the limit. Skew comes from the spread of the levels below
+The half buffers are reached within about 170 ps, the group buffer, the clock gate and the leaf take at most
+about 115 ps, and about 65 ps is left as margin against the limit. Skew comes from the spread of the levels below
 the half buffers, since the half buffers themselves arrive together.
 
-Measured at the tree stage on the placement estimate, which reads every clock wire at single-width M5 (run record
-r15, tree Z), the budget is missed:
+Measured (run record r16, func, SS), the budget is missed. The placement estimate of ``make check-clock`` reads every
+clock wire with the platform's clock figures (about 51 ohm and 0.14 fF per um); a second estimate reads them as
+single-width M6. The global routes lie between the two, nearer the M6 estimate.
 
-============================================ ================
-Point                                        Measured (ps)
-============================================ ================
-Root buffer's output                         36
-Branch buffer's input                        119
-Hubs' inputs                                 195
-Half buffers' outputs                        298 to 300
-Flops                                        462 to 686
-Macro clock pins                             545 to 693
-Limit                                        350
-============================================ ================
+==================================== ============== ============== ============== ==============
+Point (ps)                           Tree stage,    Tree stage,    Global routes  Global routes,
+                                     M6 estimate    platform                      earlier tree
+==================================== ============== ============== ============== ==============
+Root buffer's output                 38             36             not read       not read
+Branch buffer's output               118            152            not read       not read
+Hubs' outputs                        173            238            not read       not read
+Half buffers' outputs                220 to 222     302 to 308     not read       not read
+Group buffers' outputs               264 to 293     346 to 423     not read       none
+Gates' and level buffers' outputs    304 to 359     388 to 530     not read       not read
+Flops                                322 to 393     410 to 571     356 to 480     400 to 579
+Flops, 5% to 95%                     not read       not read       373 to 438     not read
+Macro clock pins                     342 to 376     455 to 550     382 to 446     458 to 580
+Skew                                 71             160            125            180
+Limit                                350, skew 80   350, skew 80   350, skew 80   350, skew 80
+==================================== ============== ============== ============== ==============
 
-The upper stages take 23 to 76 ps each against the table's 20 to 35, and the stock builder puts up to three binary
-levels ahead of each clock gate and four below it, against the one level of the table.
+The first three columns are the tree described above; the last is the tree before it, whose stock builder put its
+own root buffer and up to two binary levels ahead of each clock gate and two to four below it. The upper stages
+take 38 to 55 ps each on the M6 estimate against the table's 20 to 35, so the half buffers' outputs stand about
+50 ps after the table's 170 ps. On the global routes nine flops of ten arrive within 65 ps; the latest are three
+MSHR partition registers (473 to 480 ps) and the data words of macros 1 and 2 (464 to 467 ps), the earliest the
+response queue's push registers (355 to 361 ps).
 
 Hold budget
 ~~~~~~~~~~~

@@ -1,3 +1,60 @@
+# the tree builder puts a root buffer, and in a few wide groups a second level, between each gate or
+# level buffer and its leaves. Every buffer of the builder that drives only other buffers is taken
+# out, so that the gate drives its leaf buffers itself and every register passes the same stages.
+set block [ord::get_db_block]
+proc drives_buffers_only {inst} {
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+set upper_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [drives_buffers_only $inst]} {
+    lappend upper_buffers $inst
+  }
+}
+set removed 0
+foreach inst $upper_buffers {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "clock tree: $removed buffers of the tree builder above the leaves taken out"
+
+# a gate drives 2, 4 or 8 leaf buffers, as the tree builder split its registers. With 8 its stage took
+# 47 to 62 ps against 22 to 48 ps with fewer, so those gates get the strongest gate cell.
+set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set strong 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set leaves 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr leaves
+    }
+  }
+  if {$leaves >= 6} {
+    $inst swapMaster $strong_gate
+    incr strong
+  }
+}
+puts "clock tree: $strong gates with 6 or more leaves resized to [$strong_gate getName]"
+
 # macro clock pins onto the register tree
 source $::env(FLOW_DIR)/macro_clocks.tcl
 

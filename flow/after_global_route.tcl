@@ -53,9 +53,21 @@ repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_repair_final.rpt]
-check_placement -verbose
 estimate_parasitics -global_routing
 grt_slacks "global route, after the last design repair"
+
+# on r16 the last design repair (72 buffers on 70 nets) took setup at SS from +0.1 to -34.9 ps and hold at FF
+# from +3.6 to -21.8 ps, so setup and hold are repaired once more on what it left
+repair_timing_helper -setup
+if {[catch {repair_timing_helper -hold -max_buffer_percent 1} message]} {
+  puts "second hold repair ended: $message"
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_repair_last.rpt]
+check_placement -verbose
+estimate_parasitics -global_routing
+grt_slacks "global route, after the second setup and hold repair"
 
 foreach corner $::env(CORNERS) {
   foreach delay {max min} {

@@ -73,36 +73,27 @@ proc clock_buffer {name master x y input {status FIRM}} {
   $inst setLocation $x $y
   $inst setPlacementStatus $status
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
 }
 
-# upper tree: root, a repeater, the branch point, a hub for each half of the die, and two half
-# buffers on each tap row. The tree builder works below the half buffers. Each quarter's plain flops
-# hang on a level buffer, which stands where a clock gate stands on a gated branch, so that plain and
-# gated flops pass the same number of stages.
+# upper tree: root, a repeater, the branch point and a hub for each tap row. Below each hub, the half
+# buffers of each half of the row drive group buffers, each group buffer the clock gates and level
+# buffers around it, and the tree builder adds only the leaves below those, so that every register
+# passes the same stages.
 set upper {}
 set root [clock_buffer clock_root $::clock_trunk_buffer $centre [expr {$core_top - 2.0}] $clock_net]
 set feed [clock_buffer clock_feed $::clock_trunk_buffer $branch_x [expr {($core_top - 2.0 + $branch_y) / 2}] $root]
 set branch [clock_buffer clock_branch $::clock_trunk_buffer $branch_x $branch_y $feed]
 lappend upper $root $feed $branch
-set ::clock_taps {}
 set halves {}
 foreach side {north south} y [list $north_y $south_y] {
   set hub [clock_buffer clock_hub_$side $::clock_trunk_buffer $centre $y $branch]
   lappend upper $hub
   foreach half {west east} sign {-1 1} {
-    set half_x [expr {$centre + $sign * $quarter}]
-    set half_net [clock_buffer clock_${side}_$half $::clock_trunk_buffer $half_x $y $hub]
-    lappend halves $half_net
-    foreach quadrant {0 1} offset {-0.5 0.5} {
-      set x [expr {$half_x + $offset * $quarter}]
-      set index [llength $::clock_taps]
-      set flops [clock_buffer clock_level_${index} $::clock_level_buffer $x $y $half_net PLACED]
-      lappend ::clock_taps [list $side $x $y $flops $half_net]
-    }
+    lappend halves [list clock_${side}_$half [expr {$centre + $sign * $quarter}] $y $hub]
   }
 }
 
@@ -117,26 +108,55 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# nearest tap on the same side of the middle of the data row
-proc nearest_tap {x y} {
-  set best {}
-  set best_distance 1e9
-  foreach tap $::clock_taps {
-    lassign $tap side tap_x tap_y
-    if {($y < $::clock_branch_y) != ($side eq "south")} continue
-    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-    if {$distance < $best_distance} {
-      set best $tap
-      set best_distance $distance
-    }
-  }
-  return $best
+# half of the die: north or south of the middle of the data row, west or east of the centre
+proc half_index {x y} {
+  return [expr {($y < $::clock_branch_y ? 2 : 0) + ($x < $::clock_centre ? 0 : 1)}]
 }
 set ::clock_branch_y $branch_y
+set ::clock_centre $centre
 
-# plain flops go to their nearest tap
+# split a list of {item x y} at the median of its longer side until each part holds at most limit
+# items within span um in x and in y
+proc clusters {items limit span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $limit && $dx <= $span && $dy <= $span} {
+    return [list $items]
+  }
+  set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $items]
+  set middle [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 [expr {$middle - 1}]] $limit $span] \
+    [clusters [lrange $sorted $middle end] $limit $span]]
+}
+
+proc mean_place {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+proc place_at {inst x y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+# a register group is small and compact enough for the tree builder to reach it with at most 4 leaf
+# buffers: groups of up to 128 registers got 8 leaves below 130 gates, whose stage then took up to
+# 53 ps against 21 to 40 ps with 2 leaves
+set group_registers 64
+set group_span 64.0
+
+# plain flops, by half
 set gates {}
-set moved 0
+set plain [dict create]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isOutputSignal] || [$inst getName] eq "clock_root"} continue
@@ -144,149 +164,169 @@ foreach iterm [$clock_net getITerms] {
     lappend gates $inst
     continue
   }
-  set tap [nearest_tap {*}[centre $inst]]
-  $iterm disconnect
-  $iterm connect [lindex $tap 3]
-  incr moved
+  lassign [centre $inst] x y
+  dict lappend plain [half_index $x $y] [list $iterm $x $y]
 }
 
-# each level buffer stands at the centre of its flops
-foreach tap $::clock_taps {
-  set net [lindex $tap 3]
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [centre [$iterm getInst]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
-  }
-  if {$count > 0} {
-    set level [$net getFirstDriverInst]
-    set master [$level getMaster]
-    $level setLocation [expr {round($sum_x / $count * $dbu - [$master getWidth] / 2)}] \
-      [expr {round($sum_y / $count * $dbu - [$master getHeight] / 2)}]
+# level buffers, one for each group of plain flops, at the centre of the group
+set ::clock_level_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
+set levels 0
+set half_loads [dict create]
+set moved 0
+dict for {index sinks} $plain {
+  foreach group [clusters $sinks $group_registers $group_span] {
+    set level [odb::dbInst_create $block $::clock_level_buffer clock_level_$levels]
+    set output [odb::dbNet_create $block clock_level_${levels}_out]
+    $output setSigType CLOCK
+    [$level findITerm Y] connect $output
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $output
+      incr moved
+    }
+    lassign [mean_place $group] x y
+    place_at $level $x $y
+    dict lappend half_loads $index [list [$level findITerm A] $x $y]
+    incr levels
   }
 }
 
-# a gated branch can span the die (a queue entry holds a whole line), so each gate is cloned
-# for every tap region that holds at least 8 of its registers. smaller groups join the gate's
-# nearest region on the same side of the data row, and each copy sits among its registers.
-# each copy is sized for its registers, at about 30 a drive strength.
+# a gated branch can span the die (a queue entry holds a whole line), so each gate is cloned for
+# every group of its registers. A group under 8 registers joins the gate's nearest group that stays
+# within the group span with it. Every copy drives the few leaf buffers of at most 64 registers, so one
+# size serves.
 set minimum_group 8
+set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
 set clones 0
-set quadrant_gates [dict create]
+set tree_nets {}
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
-  set groups [dict create]
+  set by_half [dict create]
   foreach iterm [$gated getITerms] {
     if {[$iterm isOutputSignal]} continue
-    set tap [nearest_tap {*}[centre [$iterm getInst]]]
-    dict lappend groups [lsearch -exact $::clock_taps $tap] $iterm
+    lassign [centre [$iterm getInst]] x y
+    dict lappend by_half [half_index $x $y] [list $iterm $x $y]
   }
-  set kept [dict create]
-  dict for {index loads} $groups {
-    if {[llength $loads] >= $minimum_group} {
-      dict set kept $index $loads
+  set groups {}
+  dict for {index sinks} $by_half {
+    lappend groups {*}[clusters $sinks $group_registers $group_span]
+  }
+  set kept {}
+  set small {}
+  foreach group $groups {
+    if {[llength $group] >= $minimum_group} {
+      lappend kept $group
+    } else {
+      lappend small $group
     }
   }
-  if {[dict size $kept] == 0} {
-    set kept $groups
+  if {[llength $kept] == 0} {
+    set kept [list [concat {*}$small]]
+    set small {}
   }
-  dict for {index loads} $groups {
-    if {[dict exists $kept $index]} continue
-    lassign [lindex $::clock_taps $index] side x y
-    set best {}
-    dict for {other others} $kept {
-      if {[lindex $::clock_taps $other 0] ne $side} continue
-      set distance [expr {abs($x - [lindex $::clock_taps $other 1]) + abs($y - [lindex $::clock_taps $other 2])}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $other $distance]
+  foreach group $small {
+    lassign [mean_place $group] x y
+    set best -1
+    set best_distance 1e9
+    foreach other $kept position [lsearch -all $kept *] {
+      if {[llength [clusters [concat $other $group] $group_registers $group_span]] > 1} continue
+      lassign [mean_place $other] other_x other_y
+      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$distance < $best_distance} {
+        set best $position
+        set best_distance $distance
       }
     }
-    if {$best eq ""} {
-      dict set kept $index $loads
+    if {$best < 0} {
+      lappend kept $group
     } else {
-      dict lappend kept [lindex $best 0] {*}$loads
+      lset kept $best [concat [lindex $kept $best] $group]
     }
   }
   # the gate itself keeps its largest group
-  set order {}
-  dict for {index loads} $kept {
-    lappend order [list $index [llength $loads]]
-  }
-  set first 1
-  foreach entry [lsort -integer -decreasing -index 1 $order] {
-    set index [lindex $entry 0]
-    set loads [dict get $kept $index]
-    if {$first} {
+  set kept [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $kept]
+  foreach group $kept position [lsearch -all $kept *] {
+    if {$position == 0} {
       set copy $gate
       set output $gated
-      set first 0
     } else {
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_tap_$index"]
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy_$position"]
       foreach pin {ENA SE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set output [odb::dbNet_create $block "[$gated getName]_tap_$index"]
+      set output [odb::dbNet_create $block "[$gated getName]_copy_$position"]
       $output setSigType CLOCK
       [$copy findITerm GCLK] connect $output
-      incr clones
-    }
-    set strength [expr {[llength $loads] <= 16 ? 2 : ([llength $loads] <= 48 ? 3 : 5)}]
-    set size [$db findMaster [regsub {x\d+_} [[$copy getMaster] getName] "x${strength}_"]]
-    if {$size ne "NULL"} {
-      $copy swapMaster $size
-    }
-    [$copy findITerm CLK] disconnect
-    dict lappend quadrant_gates $index $copy
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $loads {
-      lassign [centre [$iterm getInst]] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      if {$output ne $gated} {
+      foreach sink $group {
+        set iterm [lindex $sink 0]
         $iterm disconnect
         $iterm connect $output
       }
+      incr clones
     }
-    set master [$copy getMaster]
-    $copy setLocation [expr {round($sum_x / [llength $loads] * $dbu - [$master getWidth] / 2)}] \
-      [expr {round($sum_y / [llength $loads] * $dbu - [$master getHeight] / 2)}]
-    $copy setPlacementStatus PLACED
+    $copy swapMaster $gate_master
+    [$copy findITerm CLK] disconnect
+    lassign [mean_place $group] x y
+    place_at $copy $x $y
+    dict lappend half_loads [half_index $x $y] [list [$copy findITerm CLK] $x $y]
+    lappend tree_nets [$output getName]
   }
 }
-dict for {index copies} $quadrant_gates {
-  foreach gate $copies {
-    [$gate findITerm CLK] connect [lindex $::clock_taps $index 4]
+
+# group buffers, each at the centre of a group of the gates and level buffers of its half. A half
+# buffer drives at most 4 of them, so a half that holds more groups gets more half buffers side by
+# side on its tap row. A single one, driving the 8 groups of a northern half across 230 by 190 um, had
+# 60 ps of output slew against 23 to 36 ps in the south, and its groups' inputs came up to 22 ps later.
+set group_loads 32
+set groups_per_half_buffer 4
+set group_buffer [$db findMaster BUFx24_ASAP7_75t_SL]
+set half_pitch [expr {double([$::clock_trunk_buffer getWidth]) / $dbu + 1.0}]
+set group_count 0
+foreach half $halves index {0 1 2 3} {
+  lassign $half half_name half_x half_y hub
+  if {![dict exists $half_loads $index]} continue
+  set groups {}
+  foreach group [clusters [dict get $half_loads $index] $group_loads 1e6] {
+    lappend groups [list $group {*}[mean_place $group]]
+  }
+  set sets [clusters $groups $groups_per_half_buffer 1e6]
+  foreach members $sets position [lsearch -all $sets *] {
+    set name [expr {$position == 0 ? $half_name : "${half_name}_$position"}]
+    set half_net [clock_buffer $name $::clock_trunk_buffer [expr {$half_x + $position * $half_pitch}] $half_y $hub]
+    assign_ndr -ndr clock_upper -net [$half_net getName]
+    foreach entry $members {
+      lassign $entry group x y
+      set name ${half_name}_group_$group_count
+      set buffer [odb::dbInst_create $block $group_buffer $name]
+      set output [odb::dbNet_create $block ${name}_out]
+      $output setSigType CLOCK
+      [$buffer findITerm Y] connect $output
+      [$buffer findITerm A] connect $half_net
+      foreach load $group {
+        [lindex $load 0] connect $output
+      }
+      place_at $buffer $x $y
+      incr group_count
+    }
   }
 }
 
 global_connect
-puts "clock tree plan: [llength $::clock_taps] taps, $moved flops, [llength $gates] gates and $clones copies, [llength $::macro_clock_pins] macro clock pins held back"
+puts "clock tree plan: $group_count group buffers, $levels level buffers for $moved flops, [llength $gates] gates and $clones copies, [llength $::macro_clock_pins] macro clock pins held back"
 
-# the tree builder works below the half buffers, the level buffers and the gates, with leaves of at
-# most 30 registers within 30 um
-set tree_nets {}
-foreach net $halves {
-  lappend tree_nets [$net getName]
-}
-foreach tap $::clock_taps {
-  lappend tree_nets [[lindex $tap 3] getName]
-}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
+# the tree builder adds the leaves below the gates and the level buffers, with leaves of at most
+# 30 registers within 30 um
+for {set index 0} {$index < $levels} {incr index} {
+  lappend tree_nets clock_level_${index}_out
 }
 
 # clock wires are estimated on M5, the middle of their layers
 set_wire_rc -clock -layer M5
 
-# the tree builder splits the net list at blanks and takes each name as it is stored
+# the tree builder splits the net list at blanks and takes each name as it is stored. Its repair of
+# long clock wires is left off: it also reaches the half buffers' nets and put up to three repeaters
+# ahead of a third of the registers, where the plan allows one segment up to 150 um.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 30 \
-  -repair_clock_nets -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -clk_nets [join $tree_nets " "]]

@@ -236,9 +236,30 @@ extracted parasitics; for r12 and r14 from the sign-off's own extraction and tim
      - not routed
      - as r13
      - 619 lockup latches
+   * - r16
+     - r15 S's tree-stage database through global route with its repairs, then the detailed router to its own
+       end (see run record r16 for how far it went)
+     - flow of c50737d, 8 threads
+     - -34.9 global route after repair (+0.1 before the last design repair)
+     - -0.37 global route after repair
+     - -0.2 ps slow, -21.8 ps fast after the stage (+31.2, +3.6 after its hold repair)
+     - 0 after 4 extra iterations
+     - see run record r16
+     - as r13
+     - 2,419 hold buffers at global route
+   * - r16 T6
+     - r16's placed database with the shallower tree (group buffers above the gates), tree and global route
+     - flow of this record's commit, 3 threads
+     - +0.1 global route after repair (tree stage -42.7)
+     - 0.00 global route after repair
+     - +24.6 ps slow, +10.0 ps fast after the stage
+     - 0 after 8 extra iterations
+     - not routed
+     - as r13
+     - 579 clock gates; 1,416 hold buffers at global route
 
 Records: r01_first_placement.rst, r02_south_band.rst, r03_four_partitions.rst, r04_write_line_register.rst,
 r05_commit_four_partitions.rst, r06_buffered_placement.rst, r07_first_layout.rst,
 r08_response_slot.rst, r09_south_band_fence.rst, r10_first_pass.rst, r11_routing_passes.rst,
 r12_whole_signoff.rst, r13_whole_signoff.rst (r13a to r13d are its trials), r14_signoff.rst,
-r15_tag_row_grid_tree.rst.
+r15_tag_row_grid_tree.rst, r16_first_routed_second_pass.rst.

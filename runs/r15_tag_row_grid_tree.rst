@@ -67,8 +67,8 @@ Clock tree
 ----------
 
 The tree was built three ways on the same placed database and timed at the tree stage on the placement estimate
-(``make check-clock``, func, SS), which counts every clock wire at single-width M6 or M5 and so overstates the
-double-width upper nets.
+(``make check-clock``, func, SS), which reads every clock wire with the platform's clock figures (about 51 ohm and
+0.14 fF per um, run record r16) and so overstates the double-width upper nets.
 
 ========================================================= ============== ============ ==============
 Tree                                                       Flops (ps)     Macro pins   Skew (ps)
@@ -90,7 +90,7 @@ estimate, so the half buffers' outputs stand at about 300 ps, against the 155 ps
 the stock builder puts three binary levels ahead of each gate and up to four below it (about 30 ps each), so that
 flops pass up to 14 stages. W removes the builder, but a tap then drives 32 to 64 ribs over about 115 x 100 um
 (200.9 fF), and the far ribs are reached 288 ps after the tap; the spread of the ribs' arrivals, 376 to 736 ps, is
-its skew. The next tree needs fewer upper stages, whose wires the estimate reads at single width, and no star net
+its skew. The next tree needs fewer upper stages, whose wires the estimate reads at the platform's figures, and no star net
 larger than about 10 loads.
 
 The port registers (about 1,000 clock pins on a path from a channel input or to a channel output) spread 117.6 ps
@@ -201,4 +201,4 @@ Not run
 
 No trial reached detailed routing, so the router's convergence without its iteration limit, the routed timing,
 the sign-off's ir on the new grid, and the whole ``make signoff`` time are not measured. The tree budget's figures
-are on the placement estimate, which reads the upper nets at single width.
+are on the placement estimate, which reads the upper nets with the platform's clock figures.
