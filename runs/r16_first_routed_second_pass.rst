@@ -190,3 +190,31 @@ Stage time (after pin access)       part of 6 hours                     75 min (
 T6 meets the timing, hold and port-register gates and still misses insertion by 160 ps and skew by 55 ps: the
 upper tree takes about 220 ps to the half buffers where the budget allows 170, and the last 10% of the flops
 spread the skew from 65 to 125 ps.
+
+Routed-database repair
+----------------------
+
+``make eco`` (flow/eco.tcl) was taken apart on r13's routed database (``5_2_route.odb``, the only routed one; its
+router had been held to one iteration, so it is dirty), with OpenROAD 26Q2 on 4 threads.
+
+- Instances that share a net's name made the SPEF reader drop those nets' nodes (over 1,000 STA-1652 warnings;
+  -400.0 ps setup at SS). With the final stage's renaming first, the stage reads -468.9 ps setup and -126.7 ps hold
+  at SS, the sign-off's figures.
+- Without the incremental global router the resizer's first change crashes OpenROAD. The smallest sequence found
+  is four commands on that database: ``load_design 5_2_route.odb 5_1_grt.sdc``, ``set_propagated_clock
+  [all_clocks]``, ``read_spef`` of its extraction, ``repair_timing -setup``: Signal 11 in
+  ``grt::GlobalRouter::addDirtyNet`` from ``odb::dbITerm::disconnect`` (a pin swap) or from
+  ``odb::dbInst::swapMaster`` (a size-up, with pin swaps skipped). Hold repair alone did not crash (248 buffers).
+- With the incremental router started, its routes are the guides stored in the database, and 29,908 of 118,167
+  nets have a pin centre outside them, one routing cell beyond the net's last guide. The setup repair stops
+  at the first move on such a net (RSZ-0074, after nine pin swaps on r13); a full global route first routes no net
+  (every net has wires), and reading the global router's own guide file stops the same way.
+- Hold repair under the incremental router works: capped at 0.1% of the instances it added 125 buffers, and 100
+  more ahead of leftover endpoints, taking hold at SS from -126.7 to -37.2 ps on the changed nets' estimate;
+  legalizing with unchanged cells locked moved 250 cells by at most 4.3 um, in 7.5 minutes in all.
+- The detailed router on the changed database did not finish: its pin access took about 20 minutes and its track
+  assignment covered the whole block, and with one iteration allowed it stopped at DRT-1231 (a pin without access
+  point) on a register whose net had not been touched; r13's dirty routing may be the cause, which is not shown.
+
+The stage keeps these steps (setup under ``catch``, so that RSZ-0074 ends the setup repair and not the stage), but
+it has not run to a routed result, and it cannot repair setup on a routed database in this OpenROAD.

@@ -16,20 +16,23 @@ tag row has been routed yet.
 
 ## Second pass, judged before detailed routing
 
-Run r15 planned the tag row, the power grid and the clock tree again and judged them at placement, at the tree and
-at global route (run record r15). Its gates, as the closure plan sets them before detailed routing:
+Runs r15 and r16 planned the tag row, the power grid and the clock tree again and judged them at placement, at the
+tree and at global route (run records r15 and r16). The gates that the closure plan sets before detailed routing,
+for the earlier tree (r16, flow of c50737d) and the committed tree (r16 T6, flow of 4847671):
 
-| Gate | Bar | Measured | Run |
+| Gate | Bar | Earlier tree (r16) | Committed tree (r16 T6) |
 |---|---|---|---|
-| Global-route overflow | none, a few extra iterations | none after 4 extra congestion iterations (r15: 5, 1.88 m of wire; r13: 21); the tag row's channels no longer overflow | r15 S (flow of f066c04), r15 (164bfa1) |
-| Setup at SS on the global routes | no worse than -30 ps | +0.1 ps after the stage's repairs (before them -50.0 ps, TNS -1.20 ns), no slew or capacitance miss; with the old chains (r15) -73.7 ps on one scan_out port | r15 S; r15 |
-| Hold at SS and FF after the stage's repair | at least 0 | -19.3 ps at SS, -41.8 ps at FF before the hold repair; after 53 minutes of it (1,260 buffers) -23.0 ps worst, TNS -0.60 ns, on an inbound class-queue register's scan input, its bound not yet reached when the run ended; on r15 the unbounded repair ran 27 minutes (1,192 buffers) without moving its worst endpoint, -52.3 ps | r15 S; r15 |
-| Insertion and skew at SS (`make check-clock`) | at most 320 ps and 70 ps | 462.0 to 692.6 ps, skew 230.6 ps, on the placement estimate at the tree stage; four other trees read skew 271 to 413 ps; on the global routes not measured (their SPEF leaves 79 clock nets without parasitics, the check fails) | r15 trial Z |
-| Port-register skew | at most 50 ps | 117.6 ps about the mean (counted with the clock gates of port-fed enables) | r15 trial Z |
-| Static drop, the project's analysis at the 27 bump sites | 3% (21.0 mV) at sign-off | 24.5 mV worst on VDD, 25.9 mV on VSS on r13's placement with the new grid, against 58.1 and 49.6 mV with r13's grid, which the sign-off read at 43.5 and 38.9 mV | r15 grid study |
+| Global-route overflow | none, a few extra iterations | none after 4 extra congestion iterations, 1.89 m of wire (r13: 21) | none after 8 |
+| Setup at SS on the global routes | no worse than -30 ps | -34.9 ps (TNS -0.37 ns) after the last design repair; +0.1 ps before it | +0.1 ps, the stage now repairing again after that repair |
+| Hold at SS and FF after the stage's repair | at least 0 | -0.2 and -21.8 ps; +31.2 and +3.6 ps after the hold repair (55 min, 2,419 buffers), which the last design repair undid in part | +24.6 and +10.0 ps (hold repair 32 min, 1,416 buffers) |
+| Insertion and skew at SS (`make check-clock` on the global routes) | at most 320 ps and 70 ps | 400.0 to 579.9 ps, skew 180.0 ps (FF 282.0 to 445.3, 163.4) | 355.5 to 480.4 ps, skew 124.9 ps (FF 253.1 to 370.5, 117.4); nine flops of ten within 65 ps |
+| Port-register skew | at most 50 ps | 75.8 ps about the mean | 45.9 ps |
+| Static drop, the project's analysis at the 27 bump sites | 3% (21.0 mV) at sign-off | 24.5 mV worst on VDD, 25.9 mV on VSS on r13's placement with the new grid (r15 grid study), against 58.1 and 49.6 mV with r13's grid, which the sign-off read at 43.5 and 38.9 mV | as r16 |
 
-The tree misses its budget by about a factor of two and hold is not met at global route, so detailed routing has not
-been started on the new floorplan.
+The committed tree meets the setup, hold and port-register gates on the global routes and misses insertion by
+160 ps and skew by 55 ps: its upper stages reach the half buffers at about 220 ps, where the budget allows 170.
+Detailed routing was started on r16's global routes (earlier tree) to learn the router's behaviour and time on the
+new floorplan; see the open items.
 
 ## Targets and results of the last sign-off run
 
@@ -76,33 +79,38 @@ The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
 
 ## Open items
 
-Second pass (r15, commits 164bfa1 and later):
+Second pass (r15 and r16, commits 164bfa1 and later):
 
-- Clock tree: every variant tried misses the budget of 350 ps and 80 ps (run record r15). The committed tree (Z)
-  is balanced above its half buffers, which both hubs reach at 194.6 ps and all four half buffers at 264 to
-  265 ps on the placement estimate, but its upper stages take 23 to 76 ps each at SS and the stock builder then
-  adds up to three binary levels ahead of each clock gate and four below it, so the flops arrive at 462.0 to
-  686.0 ps. Replacing the builder by ribs (W) left star nets of 32 to 64 loads over 115 x 100 um, whose far ends
-  came 288 ps late. The next tree needs fewer upper stages and no net above about 10 loads; the estimate reads
-  the double-width upper nets at single width, so the global route's figures decide.
-- Hold at global route: on trial Z the inbound port registers arrived about 120 ps after the port budgets'
-  reference, and the stage's hold repair placed 289 buffers in 5 minutes without moving the worst endpoint; on
-  r15 hold read -46.8/-66.5 ps before the repair, which ran 27 minutes without moving its worst endpoint (-52.3 ps,
-  an inbound class-queue register's scan input), and on S -19.3/-41.8 ps. The repair is now bounded by the buffers
-  it may add; hold cannot be expected to reach zero there until the tree holds the port registers near the mean. The routed-database repair (`make eco`) is still the one that fails in this OpenROAD
-  (run record r14); it has not been cut down to a smallest crashing case yet.
-- Setup: with the chains now strips from west to east, each ending beside its scan_out pin (trial S), setup at SS
-  is met on the global routes after the stage's repair (+0.1 ps); the data decoder and word registers behind the
-  data macros lead at the tree stage (-52.1 ps). With the old chains, a northern chain's last flop lay about 300
-  um from its port and the scan_out ports read -91.0 ps (r15).
-- Static drop: the new grid reads 24.5 mV worst in the project's own analysis (about 18 mV at sign-off by the
-  ratio of the two on r13's layout), not yet measured by the sign-off on a built layout.
+- Clock tree: the committed tree (T6, run record r16) reads 355.5 to 480.4 ps with 124.9 ps of skew at SS on the
+  global routes, against 350 and 80 ps. Its upper stages (root, repeater, branch, hub, half buffer, all BUFx24
+  SLVT) take 38 to 55 ps each on the M6 estimate against the budget's 20 to 35, so the half buffers' outputs stand
+  at about 220 ps; below them the planned group level, the gate and the leaf take about 140 to 170 ps. Nine flops
+  of ten arrive within 65 ps; the skew is set by a few groups at either end (three MSHR partition registers at 473
+  to 480 ps, the response queue's push registers at 355 to 361 ps). The tree stage's placement estimate reads the
+  clock wires with the platform's figures (51 ohm per um) and overstates the global routes; an M6 estimate
+  understates them. No tree has been detail-routed with its extraction read by the sign-off.
+- T6 has 579 clock gates, all SLVT (558 ICGx5 and 21 ICGx8DC, a cell new to the project), against 181; the SLVT
+  share and the gate enables' timing (+1.75 ps on the write-data gate copies at the tree stage) are not yet checked
+  on a routed layout.
+- Detailed routing on the new floorplan (r16, earlier tree, 8 threads): see run record r16 for the iterations it
+  reached and their violations; no routed database of the second pass exists yet, so the sign-off has not judged
+  routing, drc, lvs, ir, slack, clocks or electrical on it.
+- The routed-database repair (`make eco`): on r13's routed database it now repairs hold (buffers, and buffers ahead
+  of leftover endpoints) and legalizes only new and resized cells, but its setup repair stops at RSZ-0074, since
+  the guides stored in a routed database miss pins on 29,908 of 118,167 nets, and without the incremental router
+  the resizer's first pin swap or size-up crashes OpenROAD (grt::GlobalRouter::addDirtyNet, cut down to four
+  commands on that database: load it, propagate the clocks, read its SPEF, `repair_timing -setup`). Its detailed
+  routing has not completed: on r13's dirty layout its first iteration stopped at DRT-1231 on an untouched pin.
+- Hold at global route is met on T6 (+24.6 and +10.0 ps) and took 32 minutes; the repair spends most of it on a
+  few endpoints whose total does not move while it adds a buffer an iteration.
+- The whole `make signoff` from an empty build folder has not been run on the second pass. Stage times measured:
+  global placement 21 minutes (6 threads), tree 10 to 14, global-route stage 91 minutes with its repairs on 8
+  threads (r16: pin access 9, router 4, hold repair 55), 82 on 3 threads for T6 (pin access 28, hold repair 32);
+  detailed routing in run record r16. With the sign-off's 1 h 43 min (r14) the layout must come down to about 4
+  hours to end within 6.
 - Tag row: the two banks of a way half share one row multiplexer and half of the write row register, so 512 wires
   of each half cross the macro between their regions on M6 and M7 (review row P1); the global route had no
   overflow there.
-- The whole `make signoff` from an empty build folder has not been run on the second pass: placement took 21
-  minutes, the tree stage 12, and global routing with its repairs over 40 minutes before its hold repair was
-  stopped (pin access alone 19.7 minutes).
 
 First pass (r12 to r14):
 
