@@ -187,6 +187,9 @@ Port-register skew                  at most 50 ps                       75.8 ps 
 Stage time (after pin access)       part of 6 hours                     75 min (8 thr.)    53 min (3 thr.)
 =================================== =================================== ================== ==================
 
+``make check-cells`` on T6's global-route database: 113,717 standard cells, hold buffers 3.31% of their area (7,852
+from the tree stage and this stage together), SLVT 8.81% of the cells (10.23% of the area), against 10% and 32%.
+
 T6 meets the timing, hold and port-register gates and still misses insertion by 160 ps and skew by 55 ps: the
 upper tree takes about 220 ps to the half buffers where the budget allows 170, and the last 10% of the flops
 spread the skew from 65 to 125 ps.
@@ -218,3 +221,36 @@ router had been held to one iteration, so it is dirty), with OpenROAD 26Q2 on 4 
 
 The stage keeps these steps (setup under ``catch``, so that RSZ-0074 ends the setup repair and not the stage), but
 it has not run to a routed result, and it cannot repair setup on a routed database in this OpenROAD.
+
+Static drop on the new floorplan
+--------------------------------
+
+The project's own analysis (OpenROAD's analyze_power_grid at the 27 bump sites of each rail, the macros at the
+specification's powers, 177 mW in all, as in run record r15) on r16's placed database, the first with the new tag
+row and the new grid together: VDD 22.1 mV worst, 6.9 mV average; VSS 24.6 mV worst, 8.6 mV average. r15 read
+24.5 and 25.9 mV worst for the new grid on r13's placement. By the ratio of this analysis to the sign-off's on r13's
+layout (1.33) that stands for about 16.6 and 18.5 mV (2.4% and 2.6% of 0.70 V) at sign-off, against 3%; the
+sign-off's ir has not read it.
+
+Detailed routing
+----------------
+
+The router started on r16's global routes (earlier tree, with the 2,419 hold buffers of its global-route stage) on 8
+threads, with no iteration limit. Pin access took 9.9 minutes. Its first iteration (iteration 0) took 2 h 3.5 min,
+peaked at 34.0 GB and left 50,162 violations (r12's one iteration on the old floorplan: 61,754 on 15 threads in 86.7
+minutes), with 1,676,041 um of wire and 1,427,196 vias:
+
+============== ====== ====== ====== ====== ====== ====== ====== ====== ======
+Violation      M1     M2     M3     V3     M4     V4     M5     M6     others
+============== ====== ====== ====== ====== ====== ====== ====== ====== ======
+eolKeepOut     0      13,515 2,205  0      1,839  0      129    24     0
+Recheck        39     6,382  4,527  0      1,481  0      344    74     5
+Short          0      5,400  1,491  43     1,010  61     309    267    293
+Metal spacing  69     1,221  2,854  0      1,114  0      306    74     26
+EOL            0      2,703  640    0      379    0      32     7      0
+Cut spacing    0      0      0      655    0      461    0      0      120
+Rect only      0      3      8      0      33     0      18     0      0
+============== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+One corner spacing marker on M2 completes the count. Most of them lie on M2 (29,225), the layer of the cells' pins,
+as on the first floorplan, though the global routes used only 25.7% of M2 and nowhere overflowed.

@@ -27,7 +27,7 @@ for the earlier tree (r16, flow of c50737d) and the committed tree (r16 T6, flow
 | Hold at SS and FF after the stage's repair | at least 0 | -0.2 and -21.8 ps; +31.2 and +3.6 ps after the hold repair (55 min, 2,419 buffers), which the last design repair undid in part | +24.6 and +10.0 ps (hold repair 32 min, 1,416 buffers) |
 | Insertion and skew at SS (`make check-clock` on the global routes) | at most 320 ps and 70 ps | 400.0 to 579.9 ps, skew 180.0 ps (FF 282.0 to 445.3, 163.4) | 355.5 to 480.4 ps, skew 124.9 ps (FF 253.1 to 370.5, 117.4); nine flops of ten within 65 ps |
 | Port-register skew | at most 50 ps | 75.8 ps about the mean | 45.9 ps |
-| Static drop, the project's analysis at the 27 bump sites | 3% (21.0 mV) at sign-off | 24.5 mV worst on VDD, 25.9 mV on VSS on r13's placement with the new grid (r15 grid study), against 58.1 and 49.6 mV with r13's grid, which the sign-off read at 43.5 and 38.9 mV | as r16 |
+| Static drop, the project's analysis at the 27 bump sites | 3% (21.0 mV) at sign-off | 22.1 mV worst on VDD, 24.6 mV on VSS on r16's placement, the first with the new tag row and grid (r15 on r13's placement: 24.5 and 25.9 mV; r13's own grid 58.1 and 49.6 mV, which the sign-off read at 43.5 and 38.9 mV), so about 16.6 and 18.5 mV at sign-off by that ratio | the same placement |
 
 The committed tree meets the setup, hold and port-register gates on the global routes and misses insertion by
 160 ps and skew by 55 ps: its upper stages reach the half buffers at about 220 ps, where the budget allows 170.
