@@ -1,13 +1,12 @@
-r16: the second pass routed, the routed-database repair, and a shallower tree
-=============================================================================
+r16: the second pass in the routers, the routed-database repair, and a shallower tree
+=====================================================================================
 
 r16 takes r15's tag row, grid and tree (trial S, chains from west to east running north to south) through global
-routing with its repairs, detailed routing to the router's own end, the final stage and the sign-off's layout and
-timing checks. It ran on this machine on 8 threads from the flow of commit c50737d, continuing from trial S's
-database after the tree stage: the stamped inputs of every stage up to the tree are those of c50737d but for one
-comment in the synthesis settings, so synthesis, floorplan, placement and the tree were not run again. The same
-session tried the routed-database repair on r13's routed database and a shallower tree (T6) at the tree stage and
-at global route; those trials ran on 3 and 4 threads beside r16.
+routing with its repairs and into detailed routing with no iteration limit. It ran on this machine on 8 threads from
+the flow of commit c50737d, continuing from trial S's database after the tree stage: the stamped inputs of every
+stage up to the tree are those of c50737d but for one comment in the synthesis settings, so synthesis, floorplan,
+placement and the tree were not run again. Beside it, the routed-database repair was tried on r13's routed database
+and a shallower tree (T6) at the tree stage and at global route; those trials ran on 3 and 4 threads beside r16.
 
 Global route
 ------------
@@ -126,7 +125,7 @@ T6    322.3-393.3, 342.4-376.3,        410.4-570.7, 455.1-549.5,        -42.7 / 
 
 On the M6 estimate T6 reaches the half buffers at 220 to 222 ps, the group buffers' outputs at 264 to 293 ps, the
 gates' outputs at 304 to 359 ps; 2 clock pins are over 60 ps of slew (64.7 ps). It has 579 gates (558 ``ICGx5``,
-21 ``ICGx8DC``) against 181, all SLVT. Removing the feed repeater was measured in an analysis session only: 12.5 ps
+21 ``ICGx8DC``) against 181, all SLVT. Removing the feed repeater was measured in an analysis run only: 12.5 ps
 earlier everywhere on the M6 estimate, but 82 ps of slew at the branch input (231 ps on the platform estimate)
 over 217 um, so the repeater stays.
 
