@@ -110,6 +110,11 @@ FF     346.4 to 529.3   358.1 to 476.4   355.8 to 456.2        529.3          18
 The latest leaf is that of the inbound port registers (``u_in_port.port_data_q``), which the sign-off also reads
 as port register skew (141.2 ps at SS against its limit of 58.8 ps, run r14).
 
+The tree of the next layout, on the new floorplan's global routes (run record r16, tree T6, not yet detail-routed),
+reads 355.5 to 480.4 ps at SS (skew 124.9 ps) and 253.1 to 370.5 ps at FF (skew 117.4 ps), with the port registers
+within 45.9 and 42.3 ps of their mean (398.5 and 287.6 ps). These are estimates of the global router and change
+with the routed layout.
+
 Macro clock insertion
 ~~~~~~~~~~~~~~~~~~~~~
 
