@@ -173,6 +173,25 @@ At SS the flops' quantiles are 368.9 ps (1%), 373.0 (5%), 404.8 (median), 437.8 
 latest are three partition registers of MSHR entry 8 (473 to 480 ps) and the data words of macros 1 and 2 (464 to
 467 ps), the earliest the response queue's push registers (355 to 361 ps).
 
+Mode ``shift`` reads the same figures at both corners. The latest register's clock path at SS on the global routes:
+
+.. code-block:: text
+
+   Fanout  Cap(fF) Slew  Delay  Time
+        1    25.0  21.3   27.4   37.7  clock_root/Y (BUFx24)
+        1    18.8  21.1   48.9   86.6  clock_feed/Y (BUFx24)
+        2    45.1  37.0   43.3  129.9  clock_branch/Y (BUFx24)
+        4    55.7  42.4   60.8  190.7  clock_hub_north/Y (BUFx24)
+        4    41.3  29.1   60.0  250.7  clock_north_west/Y (BUFx24)
+       31   121.5  81.9   84.4  335.0  clock_north_west_group_0/Y (BUFx24)
+        2    10.2  34.5   94.3  429.3  u_mshr.g_entry[8].u_gate.u_icg_copy_2/GCLK (ICGx5)
+        6    21.9  19.7   26.4  455.7  clkbuf_1_1__f_u_mshr.g_entry[8].entry_clk_copy_2/Y (BUFx16f)
+                   76.2   24.7  480.4  u_mshr.g_entry[8].entry_partition_q[8]$_DFFE_PP_/CLK
+
+The group buffers gather their 32 loads by count alone, with no bound on their span, so this one drives 121.5 fF:
+82 ps of slew at the gate's clock pin, which then takes 94 ps. Each upper stage takes 43 to 61 ps on the global
+routes. Bounding each group's span and load, and fewer or stronger upper stages, are the next steps.
+
 Against the gates set before detailed routing:
 
 =================================== =================================== ================== ==================
