@@ -70,6 +70,33 @@ proc clock_buffer {name master x y input {status FIRM}} {
     $inst setOrient [$row getOrient]
     break
   }
+  # a firm cell is not legalized, so it steps east along its row past the taps and the firm cells
+  # already there: the fifth of a northern half's side-by-side half buffers stood on a tap (DPL-0033)
+  if {$status eq "FIRM"} {
+    if {![info exists ::clock_fixed_boxes]} {
+      set ::clock_fixed_boxes {}
+      foreach other [$block getInsts] {
+        if {[$other getPlacementStatus] in {FIRM LOCKED FIXED} && ![[$other getMaster] isBlock]} {
+          set box [$other getBBox]
+          lappend ::clock_fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    for {set moved 1} {$moved} {} {
+      set moved 0
+      foreach box $::clock_fixed_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+          set x [expr {$x + $site * int(ceil(double($x1 - $x) / $site))}]
+          set moved 1
+        }
+      }
+    }
+    lappend ::clock_fixed_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus $status
   [$inst findITerm A] connect $input

@@ -192,6 +192,14 @@ The group buffers gather their 32 loads by count alone, with no bound on their s
 82 ps of slew at the gate's clock pin, which then takes 94 ps. Each upper stage takes 43 to 61 ps on the global
 routes. Bounding each group's span and load, and fewer or stronger upper stages, are the next steps.
 
+A trial after it (T7) bounded each group buffer to 16 loads within 60 um (50 group buffers against 24). Its first
+run stopped at the tree stage's legality check: the fifth side-by-side half buffer of the north-west half, a firm
+cell, stood on a tap cell (DPL-0033). Firm clock buffers now step along their row past taps and other firm cells
+(no cell of T6 moved by it). At the tree stage T7 read 307.9 to 388.4 ps, skew 80.5 ps on the M6 estimate and 402.9
+to 559.0 ps, skew 156.2 ps on the platform's, with setup -38.6 ps and 7,154 hold buffers, against T6's 322.3 to
+393.3 ps (71.0), 410.4 to 570.7 ps (160.3), -42.7 ps and 6,416: 5 to 12 ps less insertion for more skew on the M6
+estimate and more hold buffers, so the group bound was not kept and T7 was not routed.
+
 Against the gates set before detailed routing:
 
 =================================== =================================== ================== ==================
