@@ -83,8 +83,9 @@ Second pass (r15 and r16, commits 164bfa1 and later):
 
 - Clock tree: the committed tree (T6, run record r16) reads 355.5 to 480.4 ps with 124.9 ps of skew at SS on the
   global routes, against 350 and 80 ps. Its upper stages (root, repeater, branch, hub, half buffer, all BUFx24
-  SLVT) take 38 to 55 ps each on the M6 estimate against the budget's 20 to 35, so the half buffers' outputs stand
-  at about 220 ps; below them the planned group level, the gate and the leaf take about 140 to 170 ps. Nine flops
+  SLVT) take 38 to 55 ps each on the M6 estimate against the budget's 20 to 35 (43 to 61 ps on the global routes),
+  so the half buffers' outputs stand at about 220 ps (251 ps on the global routes for the latest register, whose
+  group buffer drives 31 loads and 121.5 fF with no bound on its span). Nine flops
   of ten arrive within 65 ps; the skew is set by a few groups at either end (three MSHR partition registers at 473
   to 480 ps, the response queue's push registers at 355 to 361 ps). The tree stage's placement estimate reads the
   clock wires with the platform's figures (51 ohm per um) and overstates the global routes; an M6 estimate
