@@ -280,3 +280,21 @@ Rect only      0      3      8      0      33     0      18     0      0
 
 One corner spacing marker on M2 completes the count. Most of them lie on M2 (29,225), the layer of the cells' pins,
 as on the first floorplan, though the global routes used only 25.7% of M2 and nowhere overflowed.
+
+The second iteration (iteration 1) reroutes every window again. It reached 10% at 14 minutes and 40% at 63
+minutes, with 44,568 violations at 20%, 37,405 at 30% and 32,358 at 40%, so it would take about 2 h 40 min. The
+run was stopped there, at the end of the working time, with about 5 hours spent in the routers and no routed
+database written. On this floorplan and 8 threads the router alone would thus take longer than the six hours that
+the whole ``make signoff`` may take; its first iteration's markers lie mostly on M2 (end-of-line keep-outs, shorts
+and rechecks), where the global routes used a quarter of the capacity. What to change first (cell padding at
+detailed placement, M2 capacity at global route, or all 15 cores for the router) is to be judged on the router's
+first iteration, which has not been done.
+
+Not run
+-------
+
+No routed database of the second pass exists, so the sign-off (routing, drc, lvs, ir, power, slack, clocks,
+electrical), ``make check-clock`` on extracted wires, the hand-off views and their check, the insertion table and
+the whole ``make signoff`` time are not measured on it. T6 has not been detail-routed; the new gate cell
+``ICGx8DC`` has not been through LVS or the equivalence check. The routed-database repair has not run to a routed
+result.

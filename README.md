@@ -93,9 +93,12 @@ Second pass (r15 and r16, commits 164bfa1 and later):
 - T6 has 579 clock gates, all SLVT (558 ICGx5 and 21 ICGx8DC, a cell new to the project), against 181; the SLVT
   share and the gate enables' timing (+1.75 ps on the write-data gate copies at the tree stage) are not yet checked
   on a routed layout.
-- Detailed routing on the new floorplan (r16, earlier tree, 8 threads): see run record r16 for the iterations it
-  reached and their violations; no routed database of the second pass exists yet, so the sign-off has not judged
-  routing, drc, lvs, ir, slack, clocks or electrical on it.
+- Detailed routing on the new floorplan (r16, earlier tree, 8 threads, no iteration limit): pin access 9.9 min,
+  iteration 0 2 h 3.5 min with 50,162 violations (29,225 on M2; r12: 61,754), peak 34.0 GB; iteration 1 reroutes
+  every window and reached 40% (32,358 violations) in 63 minutes, when the run was stopped. The router alone would
+  take longer than the six hours the whole `make signoff` may take, so its first iteration's M2 markers come first.
+  No routed database of the second pass exists yet, so the sign-off has not judged routing, drc, lvs, ir, slack,
+  clocks or electrical on it.
 - The routed-database repair (`make eco`): on r13's routed database it now repairs hold (buffers, and buffers ahead
   of leftover endpoints) and legalizes only new and resized cells, but its setup repair stops at RSZ-0074, since
   the guides stored in a routed database miss pins on 29,908 of 118,167 nets, and without the incremental router
