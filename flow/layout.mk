@@ -30,5 +30,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # routes' parasitics, the changed nets routed again (flow/after_global_route.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/after_global_route.tcl
 
+# the global router's capacity per layer, set ahead of it (flow/before_global_route.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/before_global_route.tcl
+
 # the final database and netlist keep no instance under a net's name
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl
