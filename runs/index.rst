@@ -257,9 +257,20 @@ extracted parasitics; for r12 and r14 from the sign-off's own extraction and tim
      - not routed
      - as r13
      - 579 clock gates; 1,416 hold buffers at global route
+   * - r17
+     - T6's tree-stage database through the global-route stage with M2 and M3 reserved, then the detailed router,
+       stopped in its second iteration; windows of the same database routed alone (run record r17)
+     - flow of 4c1ad2d, 8 threads (global route), 14 (detailed route)
+     - -0.2 global route after repair
+     - -0.0002 global route after repair
+     - +23.6 ps slow, +10.0 ps fast after the stage
+     - 0 after 6 extra iterations
+     - 41,164 router violations after iteration 0 (not routed to the end)
+     - 114,107 at global route
+     - 8,431 hold buffers (3.56% of cell area)
 
 Records: r01_first_placement.rst, r02_south_band.rst, r03_four_partitions.rst, r04_write_line_register.rst,
 r05_commit_four_partitions.rst, r06_buffered_placement.rst, r07_first_layout.rst,
 r08_response_slot.rst, r09_south_band_fence.rst, r10_first_pass.rst, r11_routing_passes.rst,
 r12_whole_signoff.rst, r13_whole_signoff.rst (r13a to r13d are its trials), r14_signoff.rst,
-r15_tag_row_grid_tree.rst, r16_first_routed_second_pass.rst.
+r15_tag_row_grid_tree.rst, r16_first_routed_second_pass.rst, r17_low_layer_reserve.rst.

@@ -16,28 +16,29 @@ tag row has been routed yet.
 
 ## Second pass, judged before detailed routing
 
-Runs r15 and r16 planned the tag row, the power grid and the clock tree again and judged them at placement, at the
-tree and at global route (run records r15 and r16). The gates that the closure plan sets before detailed routing,
-for the earlier tree (r16, flow of c50737d) and the committed tree (r16 T6, flow of 4847671):
+Runs r15 to r17 planned the tag row, the power grid and the clock tree again and judged them at placement, at the
+tree and at global route (run records r15, r16 and r17). The gates that the closure plan sets before detailed routing,
+for the earlier tree (r16, flow of c50737d), the committed tree (r16 T6, flow of 4847671) and the committed tree with
+the low layers reserved at global route (r17, run record r17):
 
-| Gate | Bar | Earlier tree (r16) | Committed tree (r16 T6) |
-|---|---|---|---|
-| Global-route overflow | none, a few extra iterations | none after 4 extra congestion iterations, 1.89 m of wire (r13: 21) | none after 8 |
-| Setup at SS on the global routes | no worse than -30 ps | -34.9 ps (TNS -0.37 ns) after the last design repair; +0.1 ps before it | +0.1 ps, the stage now repairing again after that repair |
-| Hold at SS and FF after the stage's repair | at least 0 | -0.2 and -21.8 ps; +31.2 and +3.6 ps after the hold repair (55 min, 2,419 buffers), which the last design repair undid in part | +24.6 and +10.0 ps (hold repair 32 min, 1,416 buffers) |
-| Insertion and skew at SS (`make check-clock` on the global routes) | at most 320 ps and 70 ps | 400.0 to 579.9 ps, skew 180.0 ps (FF 282.0 to 445.3, 163.4) | 355.5 to 480.4 ps, skew 124.9 ps (FF 253.1 to 370.5, 117.4); nine flops of ten within 65 ps |
-| Port-register skew | at most 50 ps | 75.8 ps about the mean | 45.9 ps |
-| Static drop, the project's analysis at the 27 bump sites | 3% (21.0 mV) at sign-off | 22.1 mV worst on VDD, 24.6 mV on VSS on r16's placement, the first with the new tag row and grid (r15 on r13's placement: 24.5 and 25.9 mV; r13's own grid 58.1 and 49.6 mV, which the sign-off read at 43.5 and 38.9 mV), so about 16.6 and 18.5 mV at sign-off by that ratio | the same placement |
+| Gate | Bar | Earlier tree (r16) | Committed tree (r16 T6) | Committed tree, M2 and M3 reserved (r17, flow of 4c1ad2d) |
+|---|---|---|---|---|
+| Global-route overflow | none, a few extra iterations | none after 4 extra congestion iterations, 1.89 m of wire (r13: 21) | none after 8 | none after 6; M2 demand halved |
+| Setup at SS on the global routes | no worse than -30 ps | -34.9 ps (TNS -0.37 ns) after the last design repair; +0.1 ps before it | +0.1 ps, the stage now repairing again after that repair | -0.2 ps (TNS -0.2 ps) |
+| Hold at SS and FF after the stage's repair | at least 0 | -0.2 and -21.8 ps; +31.2 and +3.6 ps after the hold repair (55 min, 2,419 buffers), which the last design repair undid in part | +24.6 and +10.0 ps (hold repair 32 min, 1,416 buffers) | +23.6 and +10.0 ps (hold repair 40 min on 8 threads, about 2,000 buffers) |
+| Insertion and skew at SS (`make check-clock` on the global routes) | at most 320 ps and 70 ps | 400.0 to 579.9 ps, skew 180.0 ps (FF 282.0 to 445.3, 163.4) | 355.5 to 480.4 ps, skew 124.9 ps (FF 253.1 to 370.5, 117.4); nine flops of ten within 65 ps | 355.9 to 481.3 ps, skew 125.3 ps (FF 253.9 to 372.3, 118.4) |
+| Port-register skew | at most 50 ps | 75.8 ps about the mean | 45.9 ps | 45.0 ps |
+| Static drop, the project's analysis at the 27 bump sites | 3% (21.0 mV) at sign-off | 22.1 mV worst on VDD, 24.6 mV on VSS on r16's placement, the first with the new tag row and grid (r15 on r13's placement: 24.5 and 25.9 mV; r13's own grid 58.1 and 49.6 mV, which the sign-off read at 43.5 and 38.9 mV), so about 16.6 and 18.5 mV at sign-off by that ratio | the same placement | the same placement |
 
 The committed tree meets the setup, hold and port-register gates on the global routes and misses insertion by
 160 ps and skew by 55 ps: its upper stages reach the half buffers at about 220 ps, where the budget allows 170.
-Detailed routing was started on r16's global routes (earlier tree) to learn the router's behaviour and time on the
-new floorplan; see the open items.
+Detailed routing was started on r16's global routes (earlier tree) and on r17's (committed tree) to learn the
+router's behaviour and time on the new floorplan; neither could end within the working time (see the open items).
 
 ## Targets and results of the last sign-off run
 
 | Target | Limit | Measured | Run, commit |
-|---|---|---|---|
+|---|---|---|---|---|
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; open routing, ir, drc, lvs, slack, clocks, electrical, all pending; not applicable frozen, antenna, rebuilt, levels, faults, record | r14, 6be26ac (r13's layout of f73d696) |
 | Sustained hits (bench `test=workload`) | at least 497 lines per 1000 cycles | 500.0 | `make function`, 3058ec8 |
 | Hit latency, idle pipeline (bench `test=latency`) | at most 7 cycles | 5 | `make function`, 3058ec8 |
@@ -55,7 +56,7 @@ new floorplan; see the open items.
 | Hold buffers | under 10% of cell area | 3.31% (7,905 buffers) on the final database (r11: 1.98%) | r12, ab103b6; r14 the same, `make check-cells` |
 | SLVT share of cells | at most 32% | 6.64% on the final database (r11: 6.47%) | r12, ab103b6; r14 the same, `make check-cells` |
 | Starting utilization | 54% | 54.45% on the placed database, die 463.97 x 314.28 um | r09 |
-| Global-route overflow | none | none, 2.17 m of wire, after 21 extra congestion iterations | r12 |
+| Global-route overflow | none | none, 2.17 m of wire, after 21 extra congestion iterations | r12 | none after 6; M2 demand halved |
 | Scan flush, four-state reset simulation | every chain shifts; no control output unknown after reset | PASS, 16 chains; PASS | r12 and r14 final netlists, `make scan-flush`, `make xprop` |
 | Detailed routing | no violation | 61,754 after the router's one iteration (86.7 min on 15 threads), the flow's limit; most on M2 in the compare, tag and south bands (r11: 53,630) | r12 |
 | Static IR drop (sign-off `ir`, 27 bump sites) | at most 3% per rail | VDD 6.22% (at the rank register file), VSS 5.56% (the flow's own analysis with its default sources: 12.10% on VDD) | r12, ab103b6; r14 (6be26ac, r13's layout) the same |
@@ -79,7 +80,7 @@ The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
 
 ## Open items
 
-Second pass (r15 and r16, commits 164bfa1 and later):
+Second pass (r15 to r17, commits 164bfa1 and later):
 
 - Clock tree: the committed tree (T6, run record r16) reads 355.5 to 480.4 ps with 124.9 ps of skew at SS on the
   global routes, against 350 and 80 ps. Its upper stages (root, repeater, branch, hub, half buffer, all BUFx24
@@ -93,24 +94,29 @@ Second pass (r15 and r16, commits 164bfa1 and later):
 - T6 has 579 clock gates, all SLVT (558 ICGx5 and 21 ICGx8DC, a cell new to the project), against 181; the SLVT
   share and the gate enables' timing (+1.75 ps on the write-data gate copies at the tree stage) are not yet checked
   on a routed layout.
-- Detailed routing on the new floorplan (r16, earlier tree, 8 threads, no iteration limit): pin access 9.9 min,
-  iteration 0 2 h 3.5 min with 50,162 violations (29,225 on M2; r12: 61,754), peak 34.0 GB; iteration 1 reroutes
-  every window and reached 40% (32,358 violations) in 63 minutes, when the run was stopped. The router alone would
-  take longer than the six hours the whole `make signoff` may take, so its first iteration's M2 markers come first.
-  No routed database of the second pass exists yet, so the sign-off has not judged routing, drc, lvs, ir, slack,
-  clocks or electrical on it.
+- Detailed routing on the new floorplan is the blocker of the six-hour `make signoff`. r17 (committed tree T6,
+  global routes with M2 and M3 reserved, 14 threads; run record r17): pin access 9.5 min, iteration 0 86.2 min,
+  18.5 CPU hours, 41,164 violations (17,922 on M2; r16 on the earlier tree with the flat setting, 8 threads: 2 h
+  3.5 min, 50,162 and 29,225), peak 35.1 GB; iteration 1 reached 10% after 16.3 minutes and the run was stopped.
+  In windows cut out of the same database, the router's second iteration reroutes everything again and costs more
+  than the first, and in dense logic the next ones still cost about as much; padding cells did not lower the
+  violations, and the grid's power vias account for about 6% of
+  the time; by those windows' ratios the whole router would take about 6 hours on 14 threads, set by the amount of
+  dense logic (about 20 CPU hours an iteration), not by a flow setting. No routed database of the second pass
+  exists, so the sign-off has not judged routing, drc, lvs, ir, slack, clocks or electrical on it.
 - The routed-database repair (`make eco`): on r13's routed database it now repairs hold (buffers, and buffers ahead
   of leftover endpoints) and legalizes only new and resized cells, but its setup repair stops at RSZ-0074, since
   the guides stored in a routed database miss pins on 29,908 of 118,167 nets, and without the incremental router
   the resizer's first pin swap or size-up crashes OpenROAD (grt::GlobalRouter::addDirtyNet, cut down to four
   commands on that database: load it, propagate the clocks, read its SPEF, `repair_timing -setup`). Its detailed
   routing has not completed: on r13's dirty layout its first iteration stopped at DRT-1231 on an untouched pin.
-- Hold at global route is met on T6 (+24.6 and +10.0 ps) and took 32 minutes; the repair spends most of it on a
-  few endpoints whose total does not move while it adds a buffer an iteration.
+- Hold at global route is met on T6 (+24.6 and +10.0 ps; r17 +23.6 and +10.0) and took 32 minutes (r17: 40 on 8
+  threads); the repair spends most of it on a few endpoints whose total does not move while it adds a buffer an
+  iteration.
 - The whole `make signoff` from an empty build folder has not been run on the second pass. Stage times measured:
   global placement 21 minutes (6 threads), tree 10 to 14, global-route stage 91 minutes with its repairs on 8
-  threads (r16: pin access 9, router 4, hold repair 55), 82 on 3 threads for T6 (pin access 28, hold repair 32);
-  detailed routing in run record r16. With the sign-off's 1 h 43 min (r14) the layout must come down to about 4
+  threads (r16: pin access 9, router 4, hold repair 55), 82 on 3 threads for T6 (pin access 28, hold repair 32),
+  74 on 8 threads for r17 (pin access 11, router 5, hold repair 40); detailed routing in run records r16 and r17. With the sign-off's 1 h 43 min (r14) the layout must come down to about 4
   hours to end within 6.
 - Tag row: the two banks of a way half share one row multiplexer and half of the write row register, so 512 wires
   of each half cross the macro between their regions on M6 and M7 (review row P1); the global route had no
@@ -207,7 +213,7 @@ unconstrained endpoint, no constraint that matches nothing, legal macros, every 
 check and `signoff run --early` on the placed database. It takes about 45 minutes on 15 cores.
 
 | target | what it does |
-|---|---|
+|---|---|---|
 | `make place` | synthesis, floorplan, power grid, taps, scan flop swap and global placement, into `build/flow/` |
 | `make check-place` | the flow and floorplan checks and the early sign-off run on the placed database |
 | `make check-place-cases` | each bad input in `tests/cases/` must make its check fail |
@@ -228,7 +234,7 @@ check and `signoff run --early` on the placed database. It takes about 45 minute
 Hand-off views, written by `make handoff` into build/handoff (`HANDOFF_FROM` names another results folder):
 
 | File | View |
-|---|---|
+|---|---|---|
 | llc_slice.gds | layout, with the kit's macros as the flow draws them |
 | llc_slice.lef | abstract: signal pins on M5 at the north and south edges, VDD and VSS on the M8 and M9 straps, obstructions over M1 to M7 |
 | llc_slice_SS.lib, llc_slice_FF.lib | timing model of mode `func`, without derates or clock uncertainty, each corner written in a session of its own |
