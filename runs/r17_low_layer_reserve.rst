@@ -145,6 +145,33 @@ ratios, its detailed routing takes about 6 hours on 14 threads (86, 127, 83 and 
 iterations, and the remainder), which does not fit a six-hour ``make signoff`` with the stages before it and the
 sign-off's 1 h 43 min.
 
+Three settings were then routed to the end side by side on window n40 (3 threads each, the same load):
+
+=============================================== ======================== ============== ===============
+Setting                                         Violations by iteration  CPU time       Elapsed
+=============================================== ======================== ============== ===============
+M2 0.65, M3 0.5, above 0.15 (as r17)            1,242, 206, 145, 8, 0    79.3 min       30.0 min
+M2 0.8, M3 0.6, above 0.2                       1,176, 144, 112, 0       75.4 min       28.7 min
+M2 0.9, M3 0.5, above 0.15                      1,070, 139, 98, 0        67.4 min       25.5 min
+=============================================== ======================== ============== ===============
+
+The first two iterations cost the same in all three (24 to 25 and 28 to 29 CPU minutes); the stronger reserve on
+M2 leaves fewer violations after them, mostly end-of-line keep-outs on M2 (72 of r17's 206 after the second
+iteration), and the router then ends an iteration sooner, 15% faster in all. The window's global route needed one
+extra iteration with M2 at 0.8 or 0.9 and none at 0.65, and ended without overflow.
+
+On the whole design the global router alone (pin access and global route on 6 threads, no repair) with M2 at 0.9,
+M3 0.5 and 0.15 above ended without overflow after 10 extra iterations (r17's setting: 6), with 1,915,528 um of
+wire (+1.8%) and 1,440,759 vias (+19%); M2 demand 100,530 (r17 298,383), M3 709,576, M4 821,782, M7 107,501. That
+setting is the next one to take through the global-route stage's repairs and the detailed router; it is not in the
+flow yet, since its slack and hold after the repairs are not measured. With M2 at 0.8, M3 0.6 and 0.2 above, beside
+it: no overflow after 12 extra iterations, 1,932,657 um, 1,402,092 vias.
+
+The wire is long rather than dense in cells: the half-perimeter of every net on the global-route database sums to
+1.51 m (the global routes 1.88 m), the median net spans 2.0 um, and the 8,698 nets longer than 50 um (7.6% of
+them) carry 0.83 m of it, 2,793 nets longer than 100 um 0.40 m: the buses between the macro rows and the logic
+bands that read and write them.
+
 What stands
 -----------
 

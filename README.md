@@ -102,7 +102,9 @@ Second pass (r15 to r17, commits 164bfa1 and later):
   than the first, and in dense logic the next ones still cost about as much; padding cells did not lower the
   violations, and the grid's power vias account for about 6% of
   the time; by those windows' ratios the whole router would take about 6 hours on 14 threads, set by the amount of
-  dense logic (about 20 CPU hours an iteration), not by a flow setting. No routed database of the second pass
+  dense logic (about 20 CPU hours an iteration), not by a flow setting. Reserving M2 at 0.9 at global route ended
+  the window's router one iteration sooner and 15% faster, and the whole design's global route with it has no
+  overflow after 10 extra iterations; that setting is not yet in the flow. No routed database of the second pass
   exists, so the sign-off has not judged routing, drc, lvs, ir, slack, clocks or electrical on it.
 - The routed-database repair (`make eco`): on r13's routed database it now repairs hold (buffers, and buffers ahead
   of leftover endpoints) and legalizes only new and resized cells, but its setup repair stops at RSZ-0074, since
