@@ -125,16 +125,16 @@ as r17, signals held to M2 to M6                1,251           24.5 min        
 
 Padding (legal on the whole design: 1 site moved cells 0.1 um on average, at most 3.8 um, 2 sites 0.3 and 7.5 um)
 did not lower the violations, and the power grid's vias (2,930 in the window) account for about 6% of the time.
-The setting of r17 saved 15% of the CPU time and 40% of the violations against the flat one; reserving still more
-of the low layers, or dropping M7, gained nothing further (the CPU times of runs side by side differ by a few
-percent from the load alone).
+The setting of r17 saved 15% of the CPU time and 40% of the violations against the flat one; in this first
+iteration, reserving still more of the low layers or dropping M7 gained no time (the CPU times of runs side by side
+differ by a few percent from the load alone); what more reserve gains shows in the later iterations (below).
 
-Window n40 with r17's setting, to its end: 1,242, 206, 145 and 8 violations after iterations 0 to 3, taking 22.7,
-33.3, 21.9 and 12.5 CPU minutes (33 minutes on 3 threads). Window d23 to its end: 222, 12, 1 and 0 violations,
+Window n40 with r17's setting, for four iterations: 1,242, 206, 145 and 8 violations after iterations 0 to 3,
+taking 22.7, 33.3, 21.9 and 12.5 CPU minutes (33 minutes on 3 threads; a rerun below ended at 0 after a fifth). Window d23 to its end: 222, 12, 1 and 0 violations,
 taking 24.7, 26.7, 0.5 and 0.2 CPU minutes; its first iteration cost as much as n40's with a quarter of the
-instances. Window t2 took 34.8 CPU minutes for its first iteration (6,479 instances, 1,715 violations). In both
-windows routed to the end the second iteration reroutes every window again and costs more than the first, though it
-starts from a sixth of the violations or fewer; the iterations after it cost what the violations left call for,
+instances. Window t2 (6,479 instances), for four iterations: 1,715, 220, 124 and 15 violations, taking 34.8, 51.3, 30.1 and
+12.9 CPU minutes. In all three windows the second iteration reroutes every window again and costs more than the
+first (1.1 to 1.5 times), though it starts from a sixth of the violations or fewer; the iterations after it cost what the violations left call for,
 and in the dense logic of n40 that is still about the first iteration's cost.
 
 Read against the whole design, whose first iteration took 18.5 CPU hours: the logic area (about 84,000 um2 outside
