@@ -41,6 +41,7 @@ $(eval $(call flow_stamp,cts,flow/layout.mk flow/after_clock_tree.tcl $(wildcard
 $(eval $(call flow_stamp,route,flow/layout.mk flow/before_global_route.tcl flow/after_global_route.tcl,))
 $(eval $(call flow_stamp,eco,flow/layout.mk flow/eco.tcl,))
 $(eval $(call flow_stamp,droute,flow/route.mk,))
+$(eval $(call flow_stamp,droute_resume,flow/route_resume.tcl flow/route_steps.tcl,))
 $(eval $(call flow_stamp,final,flow/layout.mk flow/final_names.tcl,))
 .PHONY: FORCE
 FORCE:
@@ -103,8 +104,16 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/droute
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# detailed routing in two stages, each redone only when its own inputs change. The first runs the
+# router's first iterations (flow/route.mk) and keeps their routes apart; the second resumes the
+# router on them until no violation is left, then the fill cells (flow/route_resume.tcl, flow/route_steps.tcl)
+$(FLOW_RESULTS)/5_2_route_first.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/droute
+	$(ORFS) do-5_2_route
+	mv $(FLOW_RESULTS)/5_2_route.odb $@
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route_first.odb $(FLOW_STAMPS)/droute_resume
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # repair on the routed database with extracted parasitics, the changed nets routed again, into a
 # database of its own beside the routed one. It stands outside the layout's chain until it has run.
@@ -129,9 +138,10 @@ check-power-sources: $(FLOW_RESULTS)/2_floorplan.odb
 	@if cmp -s build/flow/power_sources.toml $(POWER_SOURCES); then echo "power sources: as built"; \
 	else echo "FAIL: $(POWER_SOURCES) is not the floorplan's; run make power-sources"; exit 1; fi
 
-.PHONY: layout cts grt route eco
+.PHONY: layout cts grt route-first route eco
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
+route-first: $(FLOW_RESULTS)/5_2_route_first.odb
 route: $(FLOW_RESULTS)/5_route.odb
 eco: $(FLOW_RESULTS)/5_2_route_repaired.odb
 layout: $(FLOW_RESULTS)/6_final.gds
