@@ -268,9 +268,22 @@ extracted parasitics; for r12 and r14 from the sign-off's own extraction and tim
      - 41,164 router violations after iteration 0 (not routed to the end)
      - 114,107 at global route
      - 8,431 hold buffers (3.56% of cell area)
+   * - r18
+     - r17's global-route database through the first stage of the two-stage detailed routing (the stock router's
+       iterations 0 and 1); the resumed second stage on a window of it; M2 at 0.9 through the global-route stage
+       in a clone (run record r18)
+     - flow of this record's commit, 14 threads (detailed route), 8 (global route trial)
+     - as r17
+     - as r17
+     - as r17
+     - as r17 (trial at M2 0.9: 0 after 10 extra iterations)
+     - 5,562 router violations after the first stage (iterations 0 and 1); second stage not run
+     - as r17
+     - as r17
 
 Records: r01_first_placement.rst, r02_south_band.rst, r03_four_partitions.rst, r04_write_line_register.rst,
 r05_commit_four_partitions.rst, r06_buffered_placement.rst, r07_first_layout.rst,
 r08_response_slot.rst, r09_south_band_fence.rst, r10_first_pass.rst, r11_routing_passes.rst,
 r12_whole_signoff.rst, r13_whole_signoff.rst (r13a to r13d are its trials), r14_signoff.rst,
-r15_tag_row_grid_tree.rst, r16_first_routed_second_pass.rst, r17_low_layer_reserve.rst.
+r15_tag_row_grid_tree.rst, r16_first_routed_second_pass.rst, r17_low_layer_reserve.rst,
+r18_two_stage_routing.rst.

@@ -6,13 +6,13 @@ the counts into way quotas at every epoch, and a miss is inserted at its partiti
 in ASAP7 for 850 MHz (1.176 ns) with 22 SRAM macros at `PARTITIONS` = 4, taking one lookup per cycle and returning a
 line every two cycles.
 
-![layout](runs/r12_layout.png)
+![layout](runs/r18_route_first.png)
 
-The picture is the routed database of run r12 (commit ab103b6, routed with one iteration of the detailed router): the
-tag row at the top, the compare band, the row of sixteen data macros in facing pairs with the clock gap at its
-centre, and the south band with the response and miss queues. The placement of run r15 (commit 164bfa1), with the
-new tag row in which every tag macro faces a logic region of its own, is in runs/r15_place.png; no layout with that
-tag row has been routed yet.
+The picture is the second pass after the first stage of detailed routing (run r18, flow of commit 5af7c03: the
+stock router's iterations 0 and 1 on r17's global routes, 5,562 violations left for the second stage): the tag row
+at the top, in which every tag macro faces a logic region of its own, the row of sixteen data macros in facing
+pairs with the clock gap at its centre, and the south band with the response and miss queues. The first pass's
+layout, routed with one iteration of the detailed router (run r12, commit ab103b6), is in runs/r12_layout.png.
 
 ## Second pass, judged before detailed routing
 
@@ -33,7 +33,11 @@ the low layers reserved at global route (r17, run record r17):
 The committed tree meets the setup, hold and port-register gates on the global routes and misses insertion by
 160 ps and skew by 55 ps: its upper stages reach the half buffers at about 220 ps, where the budget allows 170.
 Detailed routing was started on r16's global routes (earlier tree) and on r17's (committed tree) to learn the
-router's behaviour and time on the new floorplan; neither could end within the working time (see the open items).
+router's behaviour and time on the new floorplan; neither could end within the working time. Since r18 the flow
+routes in two stages, each of which fits a working session: the stock router's first two iterations (`make
+route-first`), then the router resumed on their routes in the windows that hold violations (`make route`). The
+first stage has run on r17's global routes (run record r18); the second has not yet run on them (see the open
+items).
 
 ## Targets and results of the last sign-off run
 
@@ -80,7 +84,7 @@ The RTL is frozen at commit 3058ec8 (specification, section "RTL freeze").
 
 ## Open items
 
-Second pass (r15 to r17, commits 164bfa1 and later):
+Second pass (r15 to r18, commits 164bfa1 and later):
 
 - Clock tree: the committed tree (T6, run record r16) reads 355.5 to 480.4 ps with 124.9 ps of skew at SS on the
   global routes, against 350 and 80 ps. Its upper stages (root, repeater, branch, hub, half buffer, all BUFx24
@@ -97,15 +101,23 @@ Second pass (r15 to r17, commits 164bfa1 and later):
 - Detailed routing on the new floorplan is the blocker of the six-hour `make signoff`. r17 (committed tree T6,
   global routes with M2 and M3 reserved, 14 threads; run record r17): pin access 9.5 min, iteration 0 86.2 min,
   18.5 CPU hours, 41,164 violations (17,922 on M2; r16 on the earlier tree with the flat setting, 8 threads: 2 h
-  3.5 min, 50,162 and 29,225), peak 35.1 GB; iteration 1 reached 10% after 16.3 minutes and the run was stopped.
-  In windows cut out of the same database, the router's second iteration reroutes everything again and costs more
-  than the first, and in dense logic the next ones still cost about as much; padding cells did not lower the
-  violations, and the grid's power vias account for about 6% of
-  the time; by those windows' ratios the whole router would take about 6 hours on 14 threads, set by the amount of
-  dense logic (about 20 CPU hours an iteration), not by a flow setting. Reserving M2 at 0.9 at global route ended
-  the window's router one iteration sooner and 15% faster, and the whole design's global route with it has no
-  overflow after 10 extra iterations; that setting is not yet in the flow. No routed database of the second pass
-  exists, so the sign-off has not judged routing, drc, lvs, ir, slack, clocks or electrical on it.
+  3.5 min, 50,162 and 29,225), peak 35.1 GB. In windows cut out of the same database, the router's second
+  iteration reroutes everything again and costs more than the first, and in dense logic the next ones still cost
+  about as much; padding cells did not lower the violations, the grid's power vias account for about 6% of the
+  time, and spreading a window's cells 1.25 or 1.5 times apart left the first iteration's cost as it was (r18);
+  by those windows' ratios the whole router would take about 6 hours on 14 threads, set by the amount of dense
+  logic (about 20 CPU hours an iteration), not by a flow setting. The router keeps nothing between runs, and a
+  session's end stops every run, so r18 splits it into two stages of the flow: the stock router's iterations 0
+  and 1 (`make route-first`), then the router resumed on their routes with OpenROAD's step interface, a check
+  step that keeps the routes and finds the violations and then steps that route again only the windows that
+  hold them (`make route`, flow/route_resume.tcl). On a window of r17 the resumed router ended clean at about
+  1.2 times the cost of the stock router's own later iterations (run record r18). The first stage ran on r17's global routes
+  (14 threads): iteration 0 84.2 min (41,164 violations, as r17), iteration 1 118.9 min, 5,562 violations (M2 2,396, M3 1,389, M4 1,033; end-of-line keep-outs 2,029, metal spacing 1,238, shorts 384), 43.6 CPU hours, peak 37.6 GB, 3 h 34 min in all. The second stage has not run on the whole design, so no routed database of the
+  second pass exists, and the sign-off has not judged routing, drc, lvs, ir, slack, clocks or electrical on it.
+  Reserving M2 at 0.9 at global route ended a window's router one iteration sooner and 15% faster (r17); through
+  the global-route stage it read -65.6 ps of setup before repair (r17's setting: -90.3) but gave the hold repair
+  2,973 endpoints (r17: 1,737) and -11.7 ns in total at its 10 ps margin, and that repair had not ended after
+  its first round (2,374 buffers; FF hold -32.5 ps after it, r17 +10.0) and the start of its second (948 endpoints, r17 16), where it was stopped (r18); that setting is not in the flow.
 - The routed-database repair (`make eco`): on r13's routed database it now repairs hold (buffers, and buffers ahead
   of leftover endpoints) and legalizes only new and resized cells, but its setup repair stops at RSZ-0074, since
   the guides stored in a routed database miss pins on 29,908 of 118,167 nets, and without the incremental router
@@ -118,7 +130,7 @@ Second pass (r15 to r17, commits 164bfa1 and later):
 - The whole `make signoff` from an empty build folder has not been run on the second pass. Stage times measured:
   global placement 21 minutes (6 threads), tree 10 to 14, global-route stage 91 minutes with its repairs on 8
   threads (r16: pin access 9, router 4, hold repair 55), 82 on 3 threads for T6 (pin access 28, hold repair 32),
-  74 on 8 threads for r17 (pin access 11, router 5, hold repair 40); detailed routing in run records r16 and r17. With the sign-off's 1 h 43 min (r14) the layout must come down to about 4
+  74 on 8 threads for r17 (pin access 11, router 5, hold repair 40); detailed routing in run records r16, r17 and r18. With the sign-off's 1 h 43 min (r14) the layout must come down to about 4
   hours to end within 6.
 - Tag row: the two banks of a way half share one row multiplexer and half of the write row register, so 512 wires
   of each half cross the macro between their regions on M6 and M7 (review row P1); the global route had no
@@ -223,6 +235,8 @@ check and `signoff run --early` on the placed database. It takes about 45 minute
 | `make bench`, `make bench-partitions`, `make bench-cases` | the testbench's runs with Verilator, the extra builds at other partition counts, and the deliberate RTL faults the bench must catch |
 | `make model`, `make model-bad` | the Murphi models of the protocol and the pipeline, each within five minutes on three threads and 8 GB, and the broken copies in tests/cases that must fail (needs the Debian package rumur; outside CI) |
 | `make layout` | the clock tree, global and detailed routing, fill, final database and GDS after placement |
+| `make route-first` | the detailed router's iterations 0 and 1 on the global routes, kept as 5_2_route_first.odb (on r17's global routes 3 h 34 min on 14 threads) |
+| `make route` | the detailed router resumed on those routes until no violation is left, then the fill cells (flow/route_resume.tcl; not yet run on the whole design) |
 | `make layout-picture` | the routed layout with its wires, into build/flow/layout.png |
 | `make eco` | setup and hold repair on the routed database with extracted parasitics, and the changed nets routed again (fails in this OpenROAD, run record r14) |
 | `make signoff` | the layout from a clean checkout, `signoff run signoff/llc_slice.toml` in both modes, and the project's own checks: scan flush, four-state reset simulation, clock budget, cell shares |
