@@ -1,6 +1,7 @@
 # repair on the routed database (5_2_route.odb, before fill cells): timing from extracted parasitics at
 # both corners, setup and hold repaired with the flow's margins, new and resized cells legalized, and only
-# the nets that changed routed again, into 5_2_route_repaired.odb
+# the nets that changed routed again, into 5_2_route_repaired.odb. The extraction runs in sessions of its
+# own before and after this one (flow/eco_extract.tcl), which write the SPEF read here and the slacks.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 
@@ -9,36 +10,14 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set ::eco_report [file join $::env(REPORTS_DIR) 5_eco_timing.rpt]
-file delete $::eco_report
 
-# an instance named as a net makes the SPEF reader take that net's nodes for the instance's pins
-# (STA-1652 on 2,095 clock nets of r13), so instances are renamed apart from nets before extraction
+# the same renaming as in the extraction session, so that the SPEF's names are the database's
 source $::env(FLOW_DIR)/final_names.tcl
-
-define_process_corner -ext_model_index 0 X
-proc eco_extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(RESULTS_DIR) $name.spef]
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+source $::env(FLOW_DIR)/eco_report.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
-
-proc eco_slacks {label} {
-  foreach corner $::env(CORNERS) {
-    set setup [sta::worst_slack -corner $corner -max]
-    set total [sta::total_negative_slack -corner $corner -max]
-    set hold [sta::worst_slack -corner $corner -min]
-    set line [format "%s, %s: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
-      $label $corner $setup $total $hold]
-    puts $line
-    set out [open $::eco_report a]
-    puts $out $line
-    close $out
-  }
-}
+eco_slacks "routed, read back in the repair session"
 
 proc eco_snapshot {block} {
   set cells [dict create]
@@ -57,20 +36,26 @@ proc eco_snapshot {block} {
   return [list $cells $nets]
 }
 
-eco_extract 5_eco_before
-eco_slacks "routed, before repair"
-
 lassign [eco_snapshot $block] cells_before nets_before
 
-# the incremental mode must be on before the first change: without it the router's database callback
+# the signal wires are detached from their nets while the resizer works. With detailed wires on its nets
+# the incremental global router builds its routes from them, and the resizer's first move on a net then
+# stops at RSZ-0074 (a route that reaches one pin of two; on the platform's gcd and on r13's routed
+# database); with them detached it builds its routes from the stored guides, as at the global-route stage.
+# The incremental mode must be on before the first change: without it the router's database callback
 # crashes on the first pin swap or size-up (grt::GlobalRouter::addDirtyNet, on r13's routed database).
-# Its routes are then the stored guides, and on r13 29,908 of 118,167 nets had a pin outside them. A
-# setup move on such a net stops the repair (RSZ-0074, after nine pin swaps on r13); the stage goes on
-# to hold with what setup had done by then.
-global_route -start_incremental
-if {[catch {repair_timing_helper -setup} message]} {
-  puts "setup repair ended: $message"
+set wires [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    dict set wires [$net getName] $wire
+    $wire detach
+  }
 }
+puts "signal wires detached: [dict size $wires]"
+global_route -start_incremental
+repair_timing_helper -setup
 
 # the hold repair is bounded as in the global routing stage; reaching the bound (RSZ-0060) ends it
 if {[catch {repair_timing_helper -hold -max_buffer_percent 2} message]} {
@@ -130,27 +115,36 @@ dict for {name pins} $nets_after {
     dict set touched $name 1
   }
 }
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
+# the detached wires go back to their nets where neither the net nor its cells changed, and are destroyed
+# elsewhere; the global router's end of the incremental mode then removes the wires of the other nets
+# that it routes again
+set reattached 0
+dict for {name wire} $wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $touched $name]} {
     odb::dbWire_destroy $wire
+  } else {
+    $wire attach $net
+    incr reattached
   }
 }
 set added [expr {[dict size $cells_after] - [dict size $cells_before]}]
-puts "repair added $added cells; [dict size $touched] nets routed again"
+puts "repair added $added cells; [dict size $touched] nets changed, $reattached wires attached again"
 global_route -end_incremental
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "nets to route: $unrouted"
 
 # the router can stop on a pin without access point on a net that was not touched (DRT-1231): that
 # net loses its wires too, and the routing is run again
 for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    tee -variable route_log {
-      detailed_route \
-        -output_drc [file join $::env(REPORTS_DIR) 5_eco_drc.rpt] \
-        -output_maze [file join $::env(RESULTS_DIR) eco_maze.log] \
-        -droute_end_iter 64 -verbose 1
-    }
-  } message]
+  set command [list detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_eco_drc.rpt] \
+    -droute_end_iter 64 -verbose 1]
+  set failed [catch {tee -variable route_log $command} message]
   if {!$failed} break
   if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
     error $message
@@ -163,13 +157,6 @@ for {set attempt 1} {1} {incr attempt} {
 }
 if {![design_is_routed]} {
   utl::error FLW 960 "the repaired database has unrouted nets"
-}
-
-eco_extract 5_eco_after
-eco_slacks "routed, after repair"
-foreach corner $::env(CORNERS) {
-  report_checks -corner $corner -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $::eco_report
-  report_checks -corner $corner -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $::eco_report
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_repaired.odb

@@ -39,7 +39,7 @@ $(eval $(call flow_stamp,pins,flow/floorplan.tcl flow/pins.tcl,))
 $(eval $(call flow_stamp,place,flow/after_global_place.tcl flow/scan_stitch.tcl,))
 $(eval $(call flow_stamp,cts,flow/layout.mk flow/after_clock_tree.tcl $(wildcard flow/clock_tree.tcl flow/macro_clocks.tcl),))
 $(eval $(call flow_stamp,route,flow/layout.mk flow/before_global_route.tcl flow/after_global_route.tcl,))
-$(eval $(call flow_stamp,eco,flow/layout.mk flow/eco.tcl,))
+$(eval $(call flow_stamp,eco,flow/layout.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/final_names.tcl,))
 $(eval $(call flow_stamp,droute,flow/route.mk,))
 $(eval $(call flow_stamp,droute_resume,flow/route_resume.tcl flow/route_steps.tcl,))
 $(eval $(call flow_stamp,final,flow/layout.mk flow/final_names.tcl,))
@@ -117,8 +117,17 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route_first.odb $(FLOW_STAMPS)/
 
 # repair on the routed database with extracted parasitics, the changed nets routed again, into a
 # database of its own beside the routed one. It stands outside the layout's chain until it has run.
+# The extraction runs in sessions of its own before and after the repair (flow/eco_extract.tcl).
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/llc_slice/base
 $(FLOW_RESULTS)/5_2_route_repaired.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	mkdir -p $(FLOW_REPORTS)
+	rm -f $(FLOW_REPORTS)/5_eco_timing.rpt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_before \
+	  ECO_ODB=5_2_route.odb ECO_SPEF=$(FLOW_RESULTS)/5_eco_before.spef ECO_LABEL=before
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	  ECO_SPEF=$(FLOW_RESULTS)/5_eco_before.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_after \
+	  ECO_ODB=5_2_route_repaired.odb ECO_SPEF=$(FLOW_RESULTS)/5_eco_after.spef ECO_LABEL="after repair"
 
 # metal fill, the final database, netlist, extraction and the GDS
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final
