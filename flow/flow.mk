@@ -104,15 +104,32 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 	$(ORFS) do-5_1_grt
 
-# detailed routing in two stages, each redone only when its own inputs change. The first runs the
-# router's first iterations (flow/route.mk) and keeps their routes apart; the second resumes the
-# router on them until no violation is left, then the fill cells (flow/route_resume.tcl, flow/route_steps.tcl)
+# detailed routing in stages, each redone only when its own inputs change and each short enough for a
+# working session, since a session's end stops every run and the router keeps nothing between runs. The
+# first runs the stock router's first iterations (flow/route.mk) and keeps their routes apart; the others
+# resume the router on the routes of the one before (flow/route_resume.tcl), each with a check step and
+# then its share of one schedule of steps (flow/route_steps.tcl): steps 1 to 7, then 8 to 40. A stage
+# whose input is already clean copies it. The last one ends with the fill cells.
 $(FLOW_RESULTS)/5_2_route_first.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/droute
 	$(ORFS) do-5_2_route
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route_first.odb $(FLOW_STAMPS)/droute_resume
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
+# $(1) database read, $(2) database written, $(3) steps run before, $(4) last step, $(5) log and report name
+define route_resume
+	if [ "$$(cat $(FLOW_RESULTS)/$(1).violations 2>/dev/null)" = 0 ]; then \
+	  cp $(FLOW_RESULTS)/$(1) $(FLOW_RESULTS)/$(2); echo 0 > $(FLOW_RESULTS)/$(2).violations; \
+	else \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=$(5) \
+	    ROUTE_RESUME_FROM=$(1) ROUTE_RESUME_TO=$(2) ROUTE_RESUME_FIRST_STEP=$(3) ROUTE_RESUME_LAST_STEP=$(4) \
+	    ROUTE_RESUME_DRC=$(5)_drc.rpt; \
+	fi
+endef
+
+$(FLOW_RESULTS)/5_2_route_second.odb: $(FLOW_RESULTS)/5_2_route_first.odb $(FLOW_STAMPS)/droute_resume
+	$(call route_resume,5_2_route_first.odb,5_2_route_second.odb,0,7,5_2_route_second)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route_second.odb $(FLOW_STAMPS)/droute_resume
+	$(call route_resume,5_2_route_second.odb,5_2_route.odb,7,40,5_2_route_last)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # repair on the routed database with extracted parasitics, the changed nets routed again, into a
@@ -147,10 +164,11 @@ check-power-sources: $(FLOW_RESULTS)/2_floorplan.odb
 	@if cmp -s build/flow/power_sources.toml $(POWER_SOURCES); then echo "power sources: as built"; \
 	else echo "FAIL: $(POWER_SOURCES) is not the floorplan's; run make power-sources"; exit 1; fi
 
-.PHONY: layout cts grt route-first route eco
+.PHONY: layout cts grt route-first route-second route eco
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route-first: $(FLOW_RESULTS)/5_2_route_first.odb
+route-second: $(FLOW_RESULTS)/5_2_route_second.odb
 route: $(FLOW_RESULTS)/5_route.odb
 eco: $(FLOW_RESULTS)/5_2_route_repaired.odb
 layout: $(FLOW_RESULTS)/6_final.gds

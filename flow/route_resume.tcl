@@ -1,16 +1,23 @@
-# detailed routing, second stage: the router resumed on the routes of the first stage (5_2_route_first.odb,
-# flow/route.mk), in the windows that hold violations, until none is left or 40 steps have run; then
-# 5_2_route.odb for the fill cells, as the stock stage writes it
+# detailed routing, a resumed stage: the router resumed on the routes of the stage before
+# (ROUTE_RESUME_FROM: 5_2_route_first.odb of flow/route.mk, or an earlier resumed stage), in the windows
+# that hold violations, for the steps ROUTE_RESUME_FIRST_STEP + 1 to ROUTE_RESUME_LAST_STEP of the
+# schedule in flow/route_steps.tcl, or until no violation is left. Its routes go to ROUTE_RESUME_TO, and
+# the violations left to ROUTE_RESUME_TO with the suffix .violations, which lets the next stage copy a
+# clean database instead of checking it again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_first.odb 5_1_grt.sdc
+load_design $::env(ROUTE_RESUME_FROM) 5_1_grt.sdc
 source $::env(FLOW_DIR)/route_steps.tcl
 
-set violations [resume_detailed_route 40 $::env(REPORTS_DIR)/5_route_drc.rpt]
-puts "detailed routing ends with $violations violations"
+set violations [resume_detailed_route $::env(ROUTE_RESUME_FIRST_STEP) $::env(ROUTE_RESUME_LAST_STEP) \
+  $::env(REPORTS_DIR)/$::env(ROUTE_RESUME_DRC)]
+puts "detailed routing stage ends with $violations violations"
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
   error "Design has unrouted nets."
 }
 report_design_area
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTE_RESUME_TO)
+set out [open $::env(RESULTS_DIR)/$::env(ROUTE_RESUME_TO).violations w]
+puts $out $violations
+close $out

@@ -9,15 +9,16 @@
 # same violations; the steps after it, in ripup mode 0, route again only the nets of the windows that hold
 # violations, the windows moved by one cell from step to step, and the costs of violations doubled every
 # seventh step. The stock router does not print its own later iterations' arguments, so these are the
-# project's (run record r18).
-proc resume_detailed_route {max_steps drc_report} {
+# project's (run record r18). A stage runs the steps after first_step up to last_step of this one schedule,
+# so that stages in a row take the schedule up where the one before left it, each after its own check step.
+proc resume_detailed_route {first_step last_step drc_report} {
   detailed_route -single_step_dr -output_drc $drc_report -verbose 1
   set t0 [clock seconds]
   drt::detailed_route_step_drt 28 0 1 8 32 0 0.95 3 false
   set violations [detailed_route_num_drvs]
   puts "resumed routes: $violations violations ([expr {[clock seconds] - $t0}] s)"
-  set step 0
-  while {$violations > 0 && $step < $max_steps} {
+  set step $first_step
+  while {$violations > 0 && $step < $last_step} {
     set offset [expr {-($step % 7)}]
     set scale [expr {1 << min($step / 7, 4)}]
     set t0 [clock seconds]
