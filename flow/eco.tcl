@@ -1,9 +1,11 @@
-# repair on the routed database (5_2_route.odb, before fill cells): timing from extracted parasitics at
-# both corners, setup and hold repaired with the flow's margins, new and resized cells legalized, and only
-# the nets that changed routed again, into 5_2_route_repaired.odb. The extraction runs in sessions of its
-# own before and after this one (flow/eco_extract.tcl), which write the SPEF read here and the slacks.
+# repair on a routed database (ECO_FROM, before fill cells): timing from extracted parasitics at both
+# corners (ECO_SPEF, written by flow/eco_extract.tcl in a session of its own), setup and hold repaired with
+# the flow's margins, new and resized cells legalized, the wires of the nets that changed removed, and
+# the detailed router resumed from step ECO_FIRST_STEP of its schedule, into ECO_TO. The layout's last
+# routing stage runs it on the second stage's routes (flow/flow.mk); `make eco` runs it again on a
+# routed database.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design $::env(ECO_FROM) 5_1_grt.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
@@ -139,24 +141,15 @@ foreach net [$block getNets] {
 }
 puts "nets to route: $unrouted"
 
-# the router can stop on a pin without access point on a net that was not touched (DRT-1231): that
-# net loses its wires too, and the routing is run again
-for {set attempt 1} {1} {incr attempt} {
-  set command [list detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_eco_drc.rpt] \
-    -droute_end_iter 64 -verbose 1]
-  set failed [catch {tee -variable route_log $command} message]
-  if {!$failed} break
-  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-    error $message
-  }
-  set iterm [$block findITerm $pin]
-  set wire [[$iterm getNet] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+# the detailed router resumed on the routes (flow/route_steps.tcl), not run again from its first
+# iteration: the stock router would route every window of the block again (run record r18). Its check
+# step routes the nets that lost their wires and finds the violations, and the steps after it route
+# again the windows that hold violations.
+source $::env(FLOW_DIR)/route_steps.tcl
+set violations [resume_detailed_route $::env(ECO_FIRST_STEP) 40 [file join $::env(REPORTS_DIR) $::env(ECO_DRC)]]
+puts "repaired database routed with $violations violations"
 if {![design_is_routed]} {
   utl::error FLW 960 "the repaired database has unrouted nets"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_repaired.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TO)

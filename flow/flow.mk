@@ -39,7 +39,7 @@ $(eval $(call flow_stamp,pins,flow/floorplan.tcl flow/pins.tcl,))
 $(eval $(call flow_stamp,place,flow/after_global_place.tcl flow/scan_stitch.tcl,))
 $(eval $(call flow_stamp,cts,flow/layout.mk flow/after_clock_tree.tcl $(wildcard flow/clock_tree.tcl flow/macro_clocks.tcl),))
 $(eval $(call flow_stamp,route,flow/layout.mk flow/before_global_route.tcl flow/after_global_route.tcl,))
-$(eval $(call flow_stamp,eco,flow/layout.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/final_names.tcl,))
+$(eval $(call flow_stamp,eco,flow/layout.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/final_names.tcl flow/route_steps.tcl,))
 $(eval $(call flow_stamp,droute,flow/route.mk,))
 $(eval $(call flow_stamp,droute_resume,flow/route_resume.tcl flow/route_steps.tcl,))
 $(eval $(call flow_stamp,final,flow/layout.mk flow/final_names.tcl,))
@@ -106,43 +106,42 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 
 # detailed routing in stages, each redone only when its own inputs change and each short enough for a
 # working session, since a session's end stops every run and the router keeps nothing between runs. The
-# first runs the stock router's first iterations (flow/route.mk) and keeps their routes apart; the others
-# resume the router on the routes of the one before (flow/route_resume.tcl), each with a check step and
-# then its share of one schedule of steps (flow/route_steps.tcl): steps 1 to 7, then 8 to 40. A stage
-# whose input is already clean copies it. The last one ends with the fill cells.
+# first runs the stock router's first iterations (flow/route.mk) and keeps their routes apart. The second
+# resumes the router on them (flow/route_resume.tcl): a check step, then steps 1 to 7 of the schedule in
+# flow/route_steps.tcl. The last repairs timing on the second stage's routes with their extraction
+# (flow/eco_extract.tcl, then flow/eco.tcl) and resumes the router again, steps 8 to 40, on the repaired
+# database, then places the fill cells.
 $(FLOW_RESULTS)/5_2_route_first.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/droute
 	$(ORFS) do-5_2_route
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
 
-# $(1) database read, $(2) database written, $(3) steps run before, $(4) last step, $(5) log and report name
-define route_resume
-	if [ "$$(cat $(FLOW_RESULTS)/$(1).violations 2>/dev/null)" = 0 ]; then \
-	  cp $(FLOW_RESULTS)/$(1) $(FLOW_RESULTS)/$(2); echo 0 > $(FLOW_RESULTS)/$(2).violations; \
-	else \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=$(5) \
-	    ROUTE_RESUME_FROM=$(1) ROUTE_RESUME_TO=$(2) ROUTE_RESUME_FIRST_STEP=$(3) ROUTE_RESUME_LAST_STEP=$(4) \
-	    ROUTE_RESUME_DRC=$(5)_drc.rpt; \
-	fi
-endef
-
 $(FLOW_RESULTS)/5_2_route_second.odb: $(FLOW_RESULTS)/5_2_route_first.odb $(FLOW_STAMPS)/droute_resume
-	$(call route_resume,5_2_route_first.odb,5_2_route_second.odb,0,7,5_2_route_second)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_second \
+	  ROUTE_RESUME_FROM=5_2_route_first.odb ROUTE_RESUME_TO=5_2_route_second.odb \
+	  ROUTE_RESUME_FIRST_STEP=0 ROUTE_RESUME_LAST_STEP=7 ROUTE_RESUME_DRC=5_2_route_second_drc.rpt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route_second.odb $(FLOW_STAMPS)/droute_resume
-	$(call route_resume,5_2_route_second.odb,5_2_route.odb,7,40,5_2_route_last)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/llc_slice/base
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route_second.odb $(FLOW_STAMPS)/droute_resume $(FLOW_STAMPS)/eco
+	mkdir -p $(FLOW_REPORTS)
+	rm -f $(FLOW_REPORTS)/5_eco_timing.rpt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_second_extract \
+	  ECO_ODB=5_2_route_second.odb ECO_SPEF=$(FLOW_RESULTS)/5_2_route_second.spef ECO_LABEL="second stage"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_last \
+	  ECO_FROM=5_2_route_second.odb ECO_TO=5_2_route.odb ECO_SPEF=$(FLOW_RESULTS)/5_2_route_second.spef \
+	  ECO_FIRST_STEP=7 ECO_DRC=5_route_drc.rpt
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# repair on the routed database with extracted parasitics, the changed nets routed again, into a
-# database of its own beside the routed one. It stands outside the layout's chain until it has run.
-# The extraction runs in sessions of its own before and after the repair (flow/eco_extract.tcl).
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/llc_slice/base
+# a further repair round on the routed database (before fill cells) with extracted parasitics, the
+# changed nets routed again, into a database of its own beside the routed one, extracted again in a
+# session of its own. It stands outside the layout's chain.
 $(FLOW_RESULTS)/5_2_route_repaired.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco
 	mkdir -p $(FLOW_REPORTS)
 	rm -f $(FLOW_REPORTS)/5_eco_timing.rpt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_before \
 	  ECO_ODB=5_2_route.odb ECO_SPEF=$(FLOW_RESULTS)/5_eco_before.spef ECO_LABEL=before
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
-	  ECO_SPEF=$(FLOW_RESULTS)/5_eco_before.spef
+	  ECO_FROM=5_2_route.odb ECO_TO=5_2_route_repaired.odb ECO_SPEF=$(FLOW_RESULTS)/5_eco_before.spef \
+	  ECO_FIRST_STEP=0 ECO_DRC=5_eco_drc.rpt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_after \
 	  ECO_ODB=5_2_route_repaired.odb ECO_SPEF=$(FLOW_RESULTS)/5_eco_after.spef ECO_LABEL="after repair"
 

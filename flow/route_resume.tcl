@@ -1,9 +1,7 @@
 # detailed routing, a resumed stage: the router resumed on the routes of the stage before
-# (ROUTE_RESUME_FROM: 5_2_route_first.odb of flow/route.mk, or an earlier resumed stage), in the windows
-# that hold violations, for the steps ROUTE_RESUME_FIRST_STEP + 1 to ROUTE_RESUME_LAST_STEP of the
-# schedule in flow/route_steps.tcl, or until no violation is left. Its routes go to ROUTE_RESUME_TO, and
-# the violations left to ROUTE_RESUME_TO with the suffix .violations, which lets the next stage copy a
-# clean database instead of checking it again.
+# (ROUTE_RESUME_FROM: 5_2_route_first.odb of flow/route.mk), in the windows that hold violations, for the
+# steps ROUTE_RESUME_FIRST_STEP + 1 to ROUTE_RESUME_LAST_STEP of the schedule in flow/route_steps.tcl, or
+# until no violation is left. Its routes go to ROUTE_RESUME_TO.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ROUTE_RESUME_FROM) 5_1_grt.sdc
 source $::env(FLOW_DIR)/route_steps.tcl
@@ -18,6 +16,3 @@ if {![design_is_routed]} {
 }
 report_design_area
 orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTE_RESUME_TO)
-set out [open $::env(RESULTS_DIR)/$::env(ROUTE_RESUME_TO).violations w]
-puts $out $violations
-close $out
