@@ -260,3 +260,109 @@ arithmetic from the kit's tables; the others name the run that measured them.
      - minor
      - Comment corrected.
      - flow/synth.mk
+
+Review of the first full pass
+-----------------------------
+
+The routed layout of the first full pass (runs r12 to r14) was read against the requirements. Rows C1 to C11 give
+each finding, what was changed, and the run that measured the change. A row is closed only where a run shows the
+target met; the others say what stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - Each tag pair stood as mirrored macros across a 30.24 um keep-out, so 2 x 521 signal pins faced each other
+       in one channel whose wires could only leave upwards; the global router overflowed there (x 160 to 280, y
+       200 to 310 um) and needed 21 extra congestion iterations (r13).
+     - serious
+     - The tag row was planned again: every tag macro's pin edge faces a logic region of its own with that
+       macro's decode, compare and row merge (specification, "Floorplan"). Global route: no overflow after 4 extra
+       iterations on the earlier tree (r16), 8 on the committed tree, 6 with M2 and M3 reserved (r17).
+     - r15 to r17, global route
+   * - C2
+     - The grid's M5 and M6 straps every 5.4 um and M7 straps every 10.8 um take signal tracks, and were not sized
+       against a drop analysis; the sign-off read 6.22% on VDD and 5.56% on VSS against 3% (r14).
+     - serious
+     - M8 and M9 carry the current with wide straps; the specification gives power's share of tracks on each
+       layer. The project's analysis on r16's placement reads 22.1 mV on VDD and 24.6 mV on VSS, about 16.6 and
+       18.5 mV at sign-off by the ratio measured on r13. Open: the sign-off's ``ir`` has not judged a layout
+       with this grid.
+     - r15, r16; sign-off ``ir`` not yet run
+   * - C3
+     - The tree reached its taps at 245 to 336 ps before any local tree, over single-width M4 and M5 feeds, and
+       about 2,000 delay buffers lifted every group to the latest: 547 to 752 ps of insertion and 205 ps of skew
+       at SS (r12, r13).
+     - serious
+     - Tree planned from a budget (specification, "Clock budget"): equal feeds from one branch point, upper nets
+       at double width and spacing, no balancing by delay buffers. The committed tree reads 355.9 to 481.3 ps and
+       125.3 ps of skew at SS on r17's global routes; its upper stages reach the half buffers at about 220 ps
+       against the budget's 170. Open: insertion and skew are over 350 and 80 ps.
+     - r15, r16 (T6), r17, ``make check-clock``
+   * - C4
+     - One buffer drove 12 inbound port registers over 122 by 82 um: hold -132.7 ps at FF, port-register skew
+       141.2 ps against 58.8 ps, clock-pin slew 376.9 ps (r14).
+     - serious
+     - Register groups of at most 64 registers within 64 um, and leaves of at most 30 flops within 30 um below
+       each gate copy and level buffer (specification, "Clocking"), so the port registers along each edge get
+       leaves of their own. Port-register skew 45.0 ps about the mean on r17's global routes. Open: not yet
+       judged by the sign-off's ``clocks`` on a routed layout.
+     - r16, r17, ``make check-clock``
+   * - C5
+     - The compare path u_issue.l1_header_q[36] to u_tags.l2_candidate[13] read +20 ps on the placement
+       estimate, -365 ps at global route and -469 ps signed off (r12, r14).
+     - serious
+     - Timed again after C1 to C3, on the flow's extraction of the second routing stage's routes: -26.1 ps at
+       SS (u_issue.l1_header_q[36] to u_tags.l2_candidate[12]; 218 ps in three buffers of the key's broadcast,
+       35 ps of skew between the leaves), no longer the worst path. The key register was not duplicated. Open:
+       not yet signed off.
+     - r17 (global route), r19
+   * - C6
+     - Hold was repaired nowhere after the tree, and the routed-database repair (``make eco``) crashed or stopped
+       at RSZ-0074 (r14, r16).
+     - serious
+     - The global-route stage repairs hold (+23.6 and +10.0 ps at SS and FF on r17's global routes). The
+       routed-database repair now repairs setup and hold: its extraction runs in sessions of its own and the
+       signal wires are detached while the resizer works (both causes cut down on the kit's gcd); it runs as
+       the first half of the last routing stage. On the second stage's routes hold read -74.4 and -93.0 ps
+       before it and +23.4 and +10.0 ps on its estimate after it. Open: the repaired database is not yet routed
+       and signed off.
+     - r17, r19
+   * - C7
+     - DETAILED_ROUTE_END_ITERATION = 0 left every layout dirty (61,754 violations, 3,106 shorts, r12).
+     - serious
+     - The limit is removed; the router runs in three stages of the flow, each within a session: the stock
+       router's iterations 0 and 1 (5,562 violations, r18), the router resumed for seven steps (130, r19), then
+       the last stage. Open: no clean routed database of the second pass yet.
+     - r17 to r19
+   * - C8
+     - ``make signoff`` took about 7.5 h from an empty build folder (r12, r13).
+     - serious
+     - Open: detailed routing alone takes 3 h 34 min and about 4 h for its first two stages on 14 threads, so a
+       whole ``make signoff`` does not fit 6 hours on this machine. Stage times are in run records r16 to r19.
+     - r16 to r19
+   * - C9
+     - 859 pins over the slew limit at SS on the routed database (r14).
+     - serious
+     - Slew and capacitance are repaired to 80% of their limits after the tree and after global routing. Open:
+       not yet judged by the sign-off's ``electrical`` on a routed layout.
+     - r15
+   * - C10
+     - The design's RTL assertions fired from an all-ones or random start, since their guard's registers start
+       unknown.
+     - moderate
+     - They open only once their module has been in reset (a simulation-only flag); the synthesized netlist is
+       unchanged but for source line attributes. ``make random-start`` (in CI) is clean and ``make
+       random-start-cases`` fails with the old guard.
+     - ``make random-start``, ``make random-start-cases``
+   * - C11
+     - The specification's clocking section described an M7 trunk that no layout had.
+     - minor
+     - The section describes the committed tree, and its budget table carries the measured figures (r16).
+     - doc/specification.rst

@@ -280,10 +280,21 @@ extracted parasitics; for r12 and r14 from the sign-off's own extraction and tim
      - 5,562 router violations after the first stage (iterations 0 and 1); second stage not run
      - as r17
      - as r17
+   * - r19
+     - r18's first-stage routes through the resumed router's steps 1 to 7 (now ``make route-second``); the
+       routed-database repair on them up to its routing; the layout's last routing stage started (run record r19)
+     - flow of 5af7c03 (second stage), of b547b31 (repair, last stage), 14 threads (routing), 8 (repair)
+     - -188.2 (the flow's extraction of the second stage's routes); +0.2 after the repair, on its estimate
+     - -11.65
+     - -74.4 ps at SS, -93.0 ps at FF (extraction); +23.4 and +10.0 after the repair, on its estimate
+     - as r17
+     - 130 router violations after step 7 of the resumed router (109 on clock nets)
+     - as r17; the repair adds 2,418 cells
+     - as r17
 
 Records: r01_first_placement.rst, r02_south_band.rst, r03_four_partitions.rst, r04_write_line_register.rst,
 r05_commit_four_partitions.rst, r06_buffered_placement.rst, r07_first_layout.rst,
 r08_response_slot.rst, r09_south_band_fence.rst, r10_first_pass.rst, r11_routing_passes.rst,
 r12_whole_signoff.rst, r13_whole_signoff.rst (r13a to r13d are its trials), r14_signoff.rst,
 r15_tag_row_grid_tree.rst, r16_first_routed_second_pass.rst, r17_low_layer_reserve.rst,
-r18_two_stage_routing.rst.
+r18_two_stage_routing.rst, r19_routing_stages_repair.rst.

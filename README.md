@@ -6,11 +6,11 @@ the counts into way quotas at every epoch, and a miss is inserted at its partiti
 in ASAP7 for 850 MHz (1.176 ns) with 22 SRAM macros at `PARTITIONS` = 4, taking one lookup per cycle and returning a
 line every two cycles.
 
-![layout](runs/r18_route_first.png)
+![layout](runs/r19_route_second.png)
 
-The picture is the second pass after the first stage of detailed routing (run r18, flow of commit 5af7c03: the
-stock router's iterations 0 and 1 on r17's global routes, 5,562 violations left for the second stage): the tag row
-at the top, in which every tag macro faces a logic region of its own, the row of sixteen data macros in facing
+The picture is the second pass after the second stage of detailed routing (run r19, on r17's global routes: the
+stock router's iterations 0 and 1, then the router resumed for seven steps, 130 violations left): the tag row at
+the top, in which every tag macro faces a logic region of its own, the row of sixteen data macros in facing
 pairs with the clock gap at its centre, and the south band with the response and miss queues. The first pass's
 layout, routed with one iteration of the detailed router (run r12, commit ab103b6), is in runs/r12_layout.png.
 
@@ -36,8 +36,14 @@ Detailed routing was started on r16's global routes (earlier tree) and on r17's 
 router's behaviour and time on the new floorplan; neither could end within the working time. Since r18 the flow
 routes in two stages, each of which fits a working session: the stock router's first two iterations (`make
 route-first`), then the router resumed on their routes in the windows that hold violations (`make route`). The
-first stage has run on r17's global routes (run record r18); the second has not yet run on them (see the open
-items).
+first stage has run on r17's global routes (run record r18). The resumed router did not end within a session
+either, so since r19 it is two stages, `make route-second` (steps 1 to 7) and `make route`, which first repairs
+timing on the second stage's routes (`make eco`'s repair, which now works on routed databases) and then routes
+the changes and what is left. On r17's routes the second stage took about 4 hours on 14 threads and left 130
+violations, 109 of them on clock nets; the flow's extraction of those routes reads setup -188.2 ps at SS and
+hold -74.4 ps at SS and -93.0 ps at FF, which the repair took to +0.2, +23.4 and +10.0 ps on its estimate of the
+changed nets (run record r19). The last stage has not ended, so no database of the second pass is clean and the
+sign-off has not judged one.
 
 ## Targets and results of the last sign-off run
 
@@ -112,25 +118,37 @@ Second pass (r15 to r18, commits 164bfa1 and later):
   step that keeps the routes and finds the violations and then steps that route again only the windows that
   hold them (`make route`, flow/route_resume.tcl). On a window of r17 the resumed router ended clean at about
   1.2 times the cost of the stock router's own later iterations (run record r18). The first stage ran on r17's global routes
-  (14 threads): iteration 0 84.2 min (41,164 violations, as r17), iteration 1 118.9 min, 5,562 violations (M2 2,396, M3 1,389, M4 1,033; end-of-line keep-outs 2,029, metal spacing 1,238, shorts 384), 43.6 CPU hours, peak 37.6 GB, 3 h 34 min in all. The second stage has not run on the whole design, so no routed database of the
-  second pass exists, and the sign-off has not judged routing, drc, lvs, ir, slack, clocks or electrical on it.
+  (14 threads): iteration 0 84.2 min (41,164 violations, as r17), iteration 1 118.9 min, 5,562 violations (M2 2,396, M3 1,389, M4 1,033; end-of-line keep-outs 2,029, metal spacing 1,238, shorts 384), 43.6 CPU hours, peak 37.6 GB, 3 h 34 min in all. The resumed router ran on the whole design in r19 (14 threads): its check step
+  found 7,550 violations in 49 min, its first step took 102 min (22.1 CPU hours, more than iteration 0) to
+  1,296, and steps 2 to 7 took 21 to 9 min each to 601, 364, 257, 205, 151 and 130, a quarter fewer a step, so
+  it could not end within the session; it was ended after step 7 (run record r19 says how) and is now two
+  stages (`make route-second`, `make route`). Of the 130 violations left, 109 involve clock nets (the upper
+  tree's, with the double width and spacing rule, and the inbound port entries' gate outputs) and 70 the supply
+  nets. No clean routed database of the second pass exists, and the sign-off has not judged routing, drc, lvs,
+  ir, slack, clocks or electrical on one; the first two routing stages alone took 3 h 34 min and 4 h 3 min on
+  14 threads, and the last is not yet measured.
   Reserving M2 at 0.9 at global route ended a window's router one iteration sooner and 15% faster (r17); through
   the global-route stage it read -65.6 ps of setup before repair (r17's setting: -90.3) but gave the hold repair
   2,973 endpoints (r17: 1,737) and -11.7 ns in total at its 10 ps margin, and that repair had not ended after
   its first round (2,374 buffers; FF hold -32.5 ps after it, r17 +10.0) and the start of its second (948 endpoints, r17 16), where it was stopped (r18); that setting is not in the flow.
-- The routed-database repair (`make eco`): on r13's routed database it now repairs hold (buffers, and buffers ahead
-  of leftover endpoints) and legalizes only new and resized cells, but its setup repair stops at RSZ-0074, since
-  the guides stored in a routed database miss pins on 29,908 of 118,167 nets, and without the incremental router
-  the resizer's first pin swap or size-up crashes OpenROAD (grt::GlobalRouter::addDirtyNet, cut down to four
-  commands on that database: load it, propagate the clocks, read its SPEF, `repair_timing -setup`). Its detailed
-  routing has not completed: on r13's dirty layout its first iteration stopped at DRT-1231 on an untouched pin.
+- The routed-database repair (`make eco`, and the first half of the last routing stage) now repairs setup as well
+  as hold (run record r19). Two causes stopped it, both shown on the kit's small example (gcd): OpenROAD's
+  extractor leaves the wires such that a detailed router in the same session finds pins that they do not reach
+  (checkConnectivity, then Signal 11), so the extraction runs in sessions of its own; and with detailed wires on
+  its nets the incremental global router builds its routes from them, so that the resizer's first move stopped
+  at RSZ-0074 (on r13, and on gcd), so the signal wires are detached while the resizer works and attached again
+  where nothing changed. Its router is the resumed one, not the stock router. On gcd the whole stage routed clean;
+  on the second stage's routes of this design the repair ran (247 cells resized, 782 hold buffers, 5,090 nets to
+  route again), and its routing has not yet ended. Without the incremental router the resizer's first pin swap or
+  size-up still crashes OpenROAD (grt::GlobalRouter::addDirtyNet, r16), which the stage avoids by starting it
+  first.
 - Hold at global route is met on T6 (+24.6 and +10.0 ps; r17 +23.6 and +10.0) and took 32 minutes (r17: 40 on 8
   threads); the repair spends most of it on a few endpoints whose total does not move while it adds a buffer an
   iteration.
 - The whole `make signoff` from an empty build folder has not been run on the second pass. Stage times measured:
   global placement 21 minutes (6 threads), tree 10 to 14, global-route stage 91 minutes with its repairs on 8
   threads (r16: pin access 9, router 4, hold repair 55), 82 on 3 threads for T6 (pin access 28, hold repair 32),
-  74 on 8 threads for r17 (pin access 11, router 5, hold repair 40); detailed routing in run records r16, r17 and r18. With the sign-off's 1 h 43 min (r14) the layout must come down to about 4
+  74 on 8 threads for r17 (pin access 11, router 5, hold repair 40); detailed routing in run records r16 to r19. With the sign-off's 1 h 43 min (r14) the layout must come down to about 4
   hours to end within 6.
 - Tag row: the two banks of a way half share one row multiplexer and half of the write row register, so 512 wires
   of each half cross the macro between their regions on M6 and M7 (review row P1); the global route had no
@@ -160,9 +178,8 @@ First pass (r12 to r14):
   buffer of the tree drives 12 port registers spread over 122 by 82 um (129 ps of wire delay, 387 ps of slew at
   SS), since the tree builder clusters small nets by load alone. Splitting every leaf over 60 um into 30 um
   squares was tried (r13d) and read worse at global route, for reasons not yet found; it is not in the flow. flow/eco.tcl (`make eco`), the repair on extracted
-  parasitics, does not run in this OpenROAD: tried on r13's routed database, the resizer's first change either
-  crashed the global router's database callback or stopped at RSZ-0074 for want of complete global routes (run
-  record r14); it stays outside the layout's chain. Up to r14 hold was repaired nowhere after the tree; the
+  parasitics, did not run on r13's routed database: the resizer's first change either crashed the global router's
+  database callback or stopped at RSZ-0074 (run record r14); the second pass's open items give its present state. Up to r14 hold was repaired nowhere after the tree; the
   global-route stage now repairs it too (second pass, above).
 - Sign-off on r12 and r14: 859 pins over the slew limit at SS (r11: 2,611 and 20 over capacitance; the design
   repairs after the tree and after global routing took the clock gate copies' enables out), and scan_out[15]
@@ -236,9 +253,10 @@ check and `signoff run --early` on the placed database. It takes about 45 minute
 | `make model`, `make model-bad` | the Murphi models of the protocol and the pipeline, each within five minutes on three threads and 8 GB, and the broken copies in tests/cases that must fail (needs the Debian package rumur; outside CI) |
 | `make layout` | the clock tree, global and detailed routing, fill, final database and GDS after placement |
 | `make route-first` | the detailed router's iterations 0 and 1 on the global routes, kept as 5_2_route_first.odb (on r17's global routes 3 h 34 min on 14 threads) |
-| `make route` | the detailed router resumed on those routes until no violation is left, then the fill cells (flow/route_resume.tcl; not yet run on the whole design) |
+| `make route-second` | the detailed router resumed on those routes, a check step and steps 1 to 7, kept as 5_2_route_second.odb (on r17's routes about 4 hours on 14 threads, 130 violations left) |
+| `make route` | timing repaired on the second stage's routes with their extraction (flow/eco_extract.tcl, flow/eco.tcl), the router resumed on the repaired database (steps 8 to 40), then the fill cells (not yet ended on the whole design) |
 | `make layout-picture` | the routed layout with its wires, into build/flow/layout.png |
-| `make eco` | setup and hold repair on the routed database with extracted parasitics, and the changed nets routed again (fails in this OpenROAD, run record r14) |
+| `make eco` | a further round of setup and hold repair on the routed database with extracted parasitics, the changed nets routed again by the resumed router (extraction in sessions of its own before and after; clean on the kit's gcd, run record r19) |
 | `make signoff` | the layout from a clean checkout, `signoff run signoff/llc_slice.toml` in both modes, and the project's own checks: scan flush, four-state reset simulation, clock budget, cell shares |
 | `make scan-flush`, `make xprop`, `make sim-cases` | the scan shift simulation through all 16 chains and the four-state reset simulation, in Icarus on the final netlist, and their bad inputs |
 | `make check-clock`, `make check-cells`, `make checks-cases` | insertion delay and skew over every flop, latch and macro clock pin at both corners in both modes; hold-buffer and SLVT shares; their bad inputs |
