@@ -147,8 +147,16 @@ The layout's last stage
 ``make route FLOW_THREADS=14`` (commit b547b31) was started on the second stage's database at 20:15. Its
 extraction read the same slacks as above (-188.2 and -74.4 ps at SS, -93.0 ps hold at FF), and its repair made
 the same changes as the probe (207 setup endpoints, 247 cells resized; 2,510 hold endpoints, 782 hold buffers):
-the stage repeats exactly at a fixed thread count. Its router had not ended when the session's work was
-landed, and the session's end stops it; the stage has to be run again.
+the stage repeats exactly at a fixed thread count. Its router's check step (28-cell windows, 14 threads) ended
+at 21:29 after 3,191 s and found 7,610 violations: metal spacing 3,704 (M1 805, M2 1,387, M3 685, M4 572),
+shorts 1,725 (M4 901, M3 350, M2 313), end-of-line keep-outs 1,344, cut spacing 349; wire 1,655,309 um,
+1,339,434 vias, peak 37.5 GB. The second stage had ended at 130 by its own count, so most of these come with
+the repair: its new and resized cells were legalized under the unchanged nets' routes (the M1 spacing and the
+shorts), and 5,090 nets were routed in the check step's single pass. The last stage thus starts its steps
+from about as many violations as the second did, and its steps will cost about as much as steps 1 to 7
+(about 3 hours). Its router had not ended when the session's work was landed, and the session's end stops it;
+the stage has to be run again. Legalizing the repair's cells away from routed wires, or routing the changed
+nets before the check, would lower that cost; neither is tried.
 
 What stands
 -----------
@@ -158,5 +166,6 @@ What stands
   spacing rule beside the power grid.
 - The routed-database repair repairs setup and hold; on the second stage's routes it took setup from -188.2 to
   +0.2 ps and hold from -74.4 and -93.0 to +23.4 and +10.0 ps on the changed nets' estimate, with 247 resized
-  cells and 782 hold buffers. Its routing on the whole design has not ended.
+  cells and 782 hold buffers. Its routing on the whole design has not ended: the last stage's check step found
+  7,610 violations after the repair, most of them where the repair's cells were legalized under routed wires.
 - No routed database of the second pass is clean yet, so the sign-off has not judged it.

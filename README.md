@@ -34,8 +34,8 @@ The committed tree meets the setup, hold and port-register gates on the global r
 160 ps and skew by 55 ps: its upper stages reach the half buffers at about 220 ps, where the budget allows 170.
 Detailed routing was started on r16's global routes (earlier tree) and on r17's (committed tree) to learn the
 router's behaviour and time on the new floorplan; neither could end within the working time. Since r18 the flow
-routes in two stages, each of which fits a working session: the stock router's first two iterations (`make
-route-first`), then the router resumed on their routes in the windows that hold violations (`make route`). The
+routes in stages meant to fit a working session each: the stock router's first two iterations (`make
+route-first`), then the router resumed on their routes in the windows that hold violations. The
 first stage has run on r17's global routes (run record r18). The resumed router did not end within a session
 either, so since r19 it is two stages, `make route-second` (steps 1 to 7) and `make route`, which first repairs
 timing on the second stage's routes (`make eco`'s repair, which now works on routed databases) and then routes
@@ -116,7 +116,7 @@ Second pass (r15 to r18, commits 164bfa1 and later):
   session's end stops every run, so r18 splits it into two stages of the flow: the stock router's iterations 0
   and 1 (`make route-first`), then the router resumed on their routes with OpenROAD's step interface, a check
   step that keeps the routes and finds the violations and then steps that route again only the windows that
-  hold them (`make route`, flow/route_resume.tcl). On a window of r17 the resumed router ended clean at about
+  hold them (flow/route_resume.tcl; since r19 `make route-second` and `make route`). On a window of r17 the resumed router ended clean at about
   1.2 times the cost of the stock router's own later iterations (run record r18). The first stage ran on r17's global routes
   (14 threads): iteration 0 84.2 min (41,164 violations, as r17), iteration 1 118.9 min, 5,562 violations (M2 2,396, M3 1,389, M4 1,033; end-of-line keep-outs 2,029, metal spacing 1,238, shorts 384), 43.6 CPU hours, peak 37.6 GB, 3 h 34 min in all. The resumed router ran on the whole design in r19 (14 threads): its check step
   found 7,550 violations in 49 min, its first step took 102 min (22.1 CPU hours, more than iteration 0) to
