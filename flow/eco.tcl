@@ -1,9 +1,9 @@
 # repair on a routed database (ECO_FROM, before fill cells): timing from extracted parasitics at both
 # corners (ECO_SPEF, written by flow/eco_extract.tcl in a session of its own), setup and hold repaired with
 # the flow's margins, new and resized cells legalized, the wires of the nets that changed removed, and
-# the detailed router resumed from step ECO_FIRST_STEP of its schedule, into ECO_TO. The layout's last
-# routing stage runs it on the second stage's routes (flow/flow.mk); `make eco` runs it again on a
-# routed database.
+# the detailed router resumed from step ECO_FIRST_STEP to step ECO_LAST_STEP of its schedule, into ECO_TO.
+# The layout's third routing stage runs it on the second stage's routes (flow/flow.mk); `make eco` runs it
+# again on a routed database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_FROM) 5_1_grt.sdc
 
@@ -144,12 +144,29 @@ puts "nets to route: $unrouted"
 # the detailed router resumed on the routes (flow/route_steps.tcl), not run again from its first
 # iteration: the stock router would route every window of the block again (run record r18). Its check
 # step routes the nets that lost their wires and finds the violations, and the steps after it route
-# again the windows that hold violations.
+# again the windows that hold violations, up to step ECO_LAST_STEP of the schedule. A step that breaks a
+# net ends the stage with the wires of the nets under a non-default rule removed (flow/route_guard.tcl);
+# the next stage's check step routes them again. Otherwise every net must be routed.
 source $::env(FLOW_DIR)/route_steps.tcl
-set violations [resume_detailed_route $::env(ECO_FIRST_STEP) 40 [file join $::env(REPORTS_DIR) $::env(ECO_DRC)]]
-puts "repaired database routed with $violations violations"
-if {![design_is_routed]} {
-  utl::error FLW 960 "the repaired database has unrouted nets"
+source $::env(FLOW_DIR)/route_guard.tcl
+set violations [guarded_resume $::env(ECO_FIRST_STEP) $::env(ECO_LAST_STEP) [file join $::env(REPORTS_DIR) $::env(ECO_DRC)]]
+if {$violations < 0} {
+  puts "repaired database: a step broke nets, [llength $::route_guard_removed] nets left for the next stage to route"
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [lsearch -exact $::route_guard_removed [$net getName]] < 0} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    utl::error FLW 961 "the repaired database has unrouted nets besides those removed: [lrange $unrouted 0 9]"
+  }
+} else {
+  puts "repaired database routed with $violations violations"
+  if {![design_is_routed]} {
+    utl::error FLW 960 "the repaired database has unrouted nets"
+  }
 }
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TO)

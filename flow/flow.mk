@@ -39,7 +39,7 @@ $(eval $(call flow_stamp,pins,flow/floorplan.tcl flow/pins.tcl,))
 $(eval $(call flow_stamp,place,flow/after_global_place.tcl flow/scan_stitch.tcl,))
 $(eval $(call flow_stamp,cts,flow/layout.mk flow/after_clock_tree.tcl $(wildcard flow/clock_tree.tcl flow/macro_clocks.tcl),))
 $(eval $(call flow_stamp,route,flow/layout.mk flow/before_global_route.tcl flow/after_global_route.tcl,))
-$(eval $(call flow_stamp,eco,flow/layout.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/final_names.tcl flow/route_steps.tcl,))
+$(eval $(call flow_stamp,eco,flow/layout.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/final_names.tcl flow/route_steps.tcl flow/route_guard.tcl,))
 $(eval $(call flow_stamp,droute,flow/route.mk,))
 $(eval $(call flow_stamp,droute_resume,flow/route_resume.tcl flow/route_steps.tcl,))
 $(eval $(call flow_stamp,final,flow/layout.mk flow/final_names.tcl,))
@@ -108,9 +108,10 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 # working session, since a session's end stops every run and the router keeps nothing between runs. The
 # first runs the stock router's first iterations (flow/route.mk) and keeps their routes apart. The second
 # resumes the router on them (flow/route_resume.tcl): a check step, then steps 1 to 7 of the schedule in
-# flow/route_steps.tcl. The last repairs timing on the second stage's routes with their extraction
-# (flow/eco_extract.tcl, then flow/eco.tcl) and resumes the router again, steps 8 to 40, on the repaired
-# database, then places the fill cells.
+# flow/route_steps.tcl. The third repairs timing on the second stage's routes with their extraction
+# (flow/eco_extract.tcl, then flow/eco.tcl) and resumes the router on the repaired database for step 8
+# (about 3 h 15 min on 14 threads, run record r20). The last resumes it again, steps 9 to 40, then places
+# the fill cells.
 $(FLOW_RESULTS)/5_2_route_first.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/droute
 	$(ORFS) do-5_2_route
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
@@ -121,14 +122,19 @@ $(FLOW_RESULTS)/5_2_route_second.odb: $(FLOW_RESULTS)/5_2_route_first.odb $(FLOW
 	  ROUTE_RESUME_FIRST_STEP=0 ROUTE_RESUME_LAST_STEP=7 ROUTE_RESUME_DRC=5_2_route_second_drc.rpt
 
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/llc_slice/base
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route_second.odb $(FLOW_STAMPS)/droute_resume $(FLOW_STAMPS)/eco
+$(FLOW_RESULTS)/5_2_route_third.odb: $(FLOW_RESULTS)/5_2_route_second.odb $(FLOW_STAMPS)/droute_resume $(FLOW_STAMPS)/eco
 	mkdir -p $(FLOW_REPORTS)
 	rm -f $(FLOW_REPORTS)/5_eco_timing.rpt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_second_extract \
 	  ECO_ODB=5_2_route_second.odb ECO_SPEF=$(FLOW_RESULTS)/5_2_route_second.spef ECO_LABEL="second stage"
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_last \
-	  ECO_FROM=5_2_route_second.odb ECO_TO=5_2_route.odb ECO_SPEF=$(FLOW_RESULTS)/5_2_route_second.spef \
-	  ECO_FIRST_STEP=7 ECO_DRC=5_route_drc.rpt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_third \
+	  ECO_FROM=5_2_route_second.odb ECO_TO=5_2_route_third.odb ECO_SPEF=$(FLOW_RESULTS)/5_2_route_second.spef \
+	  ECO_FIRST_STEP=7 ECO_LAST_STEP=8 ECO_DRC=5_2_route_third_drc.rpt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route_third.odb $(FLOW_STAMPS)/droute_resume
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_last \
+	  ROUTE_RESUME_FROM=5_2_route_third.odb ROUTE_RESUME_TO=5_2_route.odb \
+	  ROUTE_RESUME_FIRST_STEP=8 ROUTE_RESUME_LAST_STEP=40 ROUTE_RESUME_DRC=5_route_drc.rpt
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # a further repair round on the routed database (before fill cells) with extracted parasitics, the
@@ -141,7 +147,7 @@ $(FLOW_RESULTS)/5_2_route_repaired.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMP
 	  ECO_ODB=5_2_route.odb ECO_SPEF=$(FLOW_RESULTS)/5_eco_before.spef ECO_LABEL=before
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_FROM=5_2_route.odb ECO_TO=5_2_route_repaired.odb ECO_SPEF=$(FLOW_RESULTS)/5_eco_before.spef \
-	  ECO_FIRST_STEP=0 ECO_DRC=5_eco_drc.rpt
+	  ECO_FIRST_STEP=0 ECO_LAST_STEP=40 ECO_DRC=5_eco_drc.rpt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_after \
 	  ECO_ODB=5_2_route_repaired.odb ECO_SPEF=$(FLOW_RESULTS)/5_eco_after.spef ECO_LABEL="after repair"
 
@@ -163,11 +169,12 @@ check-power-sources: $(FLOW_RESULTS)/2_floorplan.odb
 	@if cmp -s build/flow/power_sources.toml $(POWER_SOURCES); then echo "power sources: as built"; \
 	else echo "FAIL: $(POWER_SOURCES) is not the floorplan's; run make power-sources"; exit 1; fi
 
-.PHONY: layout cts grt route-first route-second route eco
+.PHONY: layout cts grt route-first route-second route-third route eco
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route-first: $(FLOW_RESULTS)/5_2_route_first.odb
 route-second: $(FLOW_RESULTS)/5_2_route_second.odb
+route-third: $(FLOW_RESULTS)/5_2_route_third.odb
 route: $(FLOW_RESULTS)/5_route.odb
 eco: $(FLOW_RESULTS)/5_2_route_repaired.odb
 layout: $(FLOW_RESULTS)/6_final.gds
