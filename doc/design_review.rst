@@ -337,10 +337,12 @@ target met; the others say what stands.
    * - C7
      - DETAILED_ROUTE_END_ITERATION = 0 left every layout dirty (61,754 violations, 3,106 shorts, r12).
      - serious
-     - The limit is removed; the router runs in three stages of the flow, each within a session: the stock
-       router's iterations 0 and 1 (5,562 violations, r18), the router resumed for seven steps (130, r19), then
-       the last stage. Open: no clean routed database of the second pass yet.
-     - r17 to r19
+     - The limit is removed; the router runs in four stages of the flow, each meant to fit a session: the stock
+       router's iterations 0 and 1 (5,562 violations, r18), the router resumed for seven steps (130, r19), a
+       third that repairs timing and then routes step 8, and the last. The third's routing stopped after step 8 when the router cut four
+       upper-tree nets from their pins (DRT-0206, r20); the stage now keeps its routes then and leaves those
+       nets to the next stage (tried on gcd only). Open: no clean routed database of the second pass yet.
+     - r17 to r20
    * - C8
      - ``make signoff`` took about 7.5 h from an empty build folder (r12, r13).
      - serious

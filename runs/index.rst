@@ -291,10 +291,21 @@ extracted parasitics; for r12 and r14 from the sign-off's own extraction and tim
      - 130 router violations after step 7 of the resumed router (109 on clock nets)
      - as r17; the repair adds 2,418 cells
      - as r17
+   * - r20
+     - the layout's last routing stage on r19's second-stage routes: extraction, repair, the router's check step
+       and step 8, stopped by the router's connectivity check on four upper-tree nets (run record r20)
+     - flow of b547b31, 14 threads
+     - as r19 (the repair repeated exactly)
+     - as r19
+     - as r19
+     - as r17
+     - 7,610 after the check step, 2,658 after step 8; then DRT-0206, nothing written
+     - as r19
+     - as r17
 
 Records: r01_first_placement.rst, r02_south_band.rst, r03_four_partitions.rst, r04_write_line_register.rst,
 r05_commit_four_partitions.rst, r06_buffered_placement.rst, r07_first_layout.rst,
 r08_response_slot.rst, r09_south_band_fence.rst, r10_first_pass.rst, r11_routing_passes.rst,
 r12_whole_signoff.rst, r13_whole_signoff.rst (r13a to r13d are its trials), r14_signoff.rst,
 r15_tag_row_grid_tree.rst, r16_first_routed_second_pass.rst, r17_low_layer_reserve.rst,
-r18_two_stage_routing.rst, r19_routing_stages_repair.rst.
+r18_two_stage_routing.rst, r19_routing_stages_repair.rst, r20_last_stage_break.rst.

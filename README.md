@@ -37,13 +37,17 @@ router's behaviour and time on the new floorplan; neither could end within the w
 routes in stages meant to fit a working session each: the stock router's first two iterations (`make
 route-first`), then the router resumed on their routes in the windows that hold violations. The
 first stage has run on r17's global routes (run record r18). The resumed router did not end within a session
-either, so since r19 it is two stages, `make route-second` (steps 1 to 7) and `make route`, which first repairs
-timing on the second stage's routes (`make eco`'s repair, which now works on routed databases) and then routes
-the changes and what is left. On r17's routes the second stage took about 4 hours on 14 threads and left 130
-violations, 109 of them on clock nets; the flow's extraction of those routes reads setup -188.2 ps at SS and
-hold -74.4 ps at SS and -93.0 ps at FF, which the repair took to +0.2, +23.4 and +10.0 ps on its estimate of the
-changed nets (run record r19). The last stage has not ended, so no database of the second pass is clean and the
-sign-off has not judged one.
+either, so since r19 it is more stages: `make route-second` (steps 1 to 7), `make route-third`, which repairs
+timing on the second stage's routes (`make eco`'s repair, which now works on routed databases) and runs step 8 on
+the repaired database, and `make route` (steps 9 to 40, then fill). On r17's routes the second stage took about 4
+hours on 14 threads and left 130 violations, 109 of them on clock nets; the flow's extraction of those routes reads
+setup -188.2 ps at SS and hold -74.4 ps at SS and -93.0 ps at FF, which the repair took to +0.2, +23.4 and +10.0 ps
+on its estimate of the changed nets (run record r19). In r20 the repair's routing ran the check step (7,610
+violations, 58 min) and step 8 (2,658, 111 min), after which the router's connectivity check found four nets of
+the upper clock tree, all under its double width and spacing rule, cut from their pins, and stopped the session
+(DRT-0206) with nothing written, 3 h 13 min into the stage; a stage now keeps its routes when that happens and
+removes the wires of the rule's nets for the next stage to route again (flow/route_guard.tcl, tried on gcd only;
+run record r20). No database of the second pass is clean, and the sign-off has not judged one.
 
 ## Targets and results of the last sign-off run
 
@@ -116,17 +120,24 @@ Second pass (r15 to r18, commits 164bfa1 and later):
   session's end stops every run, so r18 splits it into two stages of the flow: the stock router's iterations 0
   and 1 (`make route-first`), then the router resumed on their routes with OpenROAD's step interface, a check
   step that keeps the routes and finds the violations and then steps that route again only the windows that
-  hold them (flow/route_resume.tcl; since r19 `make route-second` and `make route`). On a window of r17 the resumed router ended clean at about
+  hold them (flow/route_resume.tcl; since r19 `make route-second`, `make route-third` and `make route`). On a window of r17 the resumed router ended clean at about
   1.2 times the cost of the stock router's own later iterations (run record r18). The first stage ran on r17's global routes
   (14 threads): iteration 0 84.2 min (41,164 violations, as r17), iteration 1 118.9 min, 5,562 violations (M2 2,396, M3 1,389, M4 1,033; end-of-line keep-outs 2,029, metal spacing 1,238, shorts 384), 43.6 CPU hours, peak 37.6 GB, 3 h 34 min in all. The resumed router ran on the whole design in r19 (14 threads): its check step
   found 7,550 violations in 49 min, its first step took 102 min (22.1 CPU hours, more than iteration 0) to
   1,296, and steps 2 to 7 took 21 to 9 min each to 601, 364, 257, 205, 151 and 130, a quarter fewer a step, so
-  it could not end within the session; it was ended after step 7 (run record r19 says how) and is now two
-  stages (`make route-second`, `make route`). Of the 130 violations left, 109 involve clock nets (the upper
-  tree's, with the double width and spacing rule, and the inbound port entries' gate outputs) and 70 the supply
-  nets. No clean routed database of the second pass exists, and the sign-off has not judged routing, drc, lvs,
-  ir, slack, clocks or electrical on one; the first two routing stages alone took 3 h 34 min and 4 h 3 min on
-  14 threads, and the last is not yet measured.
+  it could not end within the session; it was ended after step 7 (run record r19 says how) and is now more
+  stages (`make route-second`, `make route-third`, `make route`). Of the 130 violations left, 109 involve clock
+  nets (the upper tree's, with the double width and spacing rule, and the inbound port entries' gate outputs)
+  and 70 the supply nets. The repair's routing on them (r20, 14 threads) took 58 min for its check step (7,610
+  violations, mostly where repair cells were legalized under routed wires and where the 5,090 changed nets were
+  routed into the full layout) and 111 min for step 8 (2,658 left, against 1,296 after the second stage's step
+  1), peak 39.3 GB; the router's connectivity check then found four upper-tree nets (clock_root_out,
+  clock_hub_north_out, clock_north_east_out, clock_north_west_1_out) with pieces cut off from their pins and
+  stopped the session (DRT-0206), so nothing of the 3 h 13 min was written. Why the router cut them is not known;
+  the second stage's seven steps had routed the same nets again without it. No clean routed database of the
+  second pass exists, and the sign-off has not judged routing, drc, lvs, ir, slack, clocks or electrical on
+  one; the first two routing stages alone took 3 h 34 min and 4 h 3 min on 14 threads, the third about 3 h 15
+  min to the end of step 8, and the last is not yet measured.
   Reserving M2 at 0.9 at global route ended a window's router one iteration sooner and 15% faster (r17); through
   the global-route stage it read -65.6 ps of setup before repair (r17's setting: -90.3) but gave the hold repair
   2,973 endpoints (r17: 1,737) and -11.7 ns in total at its 10 ps margin, and that repair had not ended after
@@ -139,7 +150,13 @@ Second pass (r15 to r18, commits 164bfa1 and later):
   at RSZ-0074 (on r13, and on gcd), so the signal wires are detached while the resizer works and attached again
   where nothing changed. Its router is the resumed one, not the stock router. On gcd the whole stage routed clean;
   on the second stage's routes of this design the repair ran (247 cells resized, 782 hold buffers, 5,090 nets to
-  route again), and its routing has not yet ended. Without the incremental router the resizer's first pin swap or
+  route again), and its routing stopped after step 8 on four broken upper-tree nets (r20, above). A stage now
+  survives that: flow/route_guard.tcl catches the router's connectivity error, ends the stepping so that the
+  routes are written, and removes the wires of every net under a non-default rule, which the next stage's check
+  step routes again whole. On gcd, with two nets put under a double width and spacing rule and the error raised
+  by a stand-in after the check step, the four nets under a rule (the two and the tree's root nets) lost their
+  wires and the next resumed run routed them to 0 violations in three steps (run record r20); it has not yet met
+  the real error on this design. Without the incremental router the resizer's first pin swap or
   size-up still crashes OpenROAD (grt::GlobalRouter::addDirtyNet, r16), which the stage avoids by starting it
   first.
 - Hold at global route is met on T6 (+24.6 and +10.0 ps; r17 +23.6 and +10.0) and took 32 minutes (r17: 40 on 8
@@ -254,7 +271,8 @@ check and `signoff run --early` on the placed database. It takes about 45 minute
 | `make layout` | the clock tree, global and detailed routing, fill, final database and GDS after placement |
 | `make route-first` | the detailed router's iterations 0 and 1 on the global routes, kept as 5_2_route_first.odb (on r17's global routes 3 h 34 min on 14 threads) |
 | `make route-second` | the detailed router resumed on those routes, a check step and steps 1 to 7, kept as 5_2_route_second.odb (on r17's routes about 4 hours on 14 threads, 130 violations left) |
-| `make route` | timing repaired on the second stage's routes with their extraction (flow/eco_extract.tcl, flow/eco.tcl), the router resumed on the repaired database (steps 8 to 40), then the fill cells (not yet ended on the whole design) |
+| `make route-third` | timing repaired on the second stage's routes with their extraction (flow/eco_extract.tcl, flow/eco.tcl), then the router resumed on the repaired database for its check step and step 8, kept as 5_2_route_third.odb; a step that breaks nets ends the stage with the wires of the nets under a non-default rule removed (flow/route_guard.tcl). On r17's routes about 3 h 15 min on 14 threads to the end of step 8 (r20, which stopped there with DRT-0206 before the guard) |
+| `make route` | the router resumed on the third stage's routes, steps 9 to 40, then the fill cells (not yet run) |
 | `make layout-picture` | the routed layout with its wires, into build/flow/layout.png |
 | `make eco` | a further round of setup and hold repair on the routed database with extracted parasitics, the changed nets routed again by the resumed router (extraction in sessions of its own before and after; clean on the kit's gcd, run record r19) |
 | `make signoff` | the layout from a clean checkout, `signoff run signoff/llc_slice.toml` in both modes, and the project's own checks: scan flush, four-state reset simulation, clock budget, cell shares |
