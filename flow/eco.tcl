@@ -40,6 +40,21 @@ proc eco_snapshot {block} {
 
 lassign [eco_snapshot $block] cells_before nets_before
 
+# the upper clock tree's rule held to double width on M6 and above (flow/clock_rule.tcl); where that
+# changes the rule, its nets lose their wires below and the router's check step routes them again whole
+source $::env(FLOW_DIR)/clock_rule.tcl
+set narrowed [narrow_clock_rule $block clock_upper M6]
+set rule_nets {}
+if {$narrowed > 0} {
+  set rule [$block findNonDefaultRule clock_upper]
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq $rule} {
+      lappend rule_nets [$net getName]
+    }
+  }
+}
+puts "clock rule: $narrowed layer rules narrowed below M6, [llength $rule_nets] nets to route again"
+
 # the signal wires are detached from their nets while the resizer works. With detailed wires on its nets
 # the incremental global router builds its routes from them, and the resizer's first move on a net then
 # stops at RSZ-0074 (a route that reaches one pin of two; on the platform's gcd and on r13's routed
@@ -117,8 +132,11 @@ dict for {name pins} $nets_after {
     dict set touched $name 1
   }
 }
-# the detached wires go back to their nets where neither the net nor its cells changed, and are destroyed
-# elsewhere; the global router's end of the incremental mode then removes the wires of the other nets
+foreach name $rule_nets {
+  dict set touched $name 1
+}
+# the detached wires go back to their nets where neither the net nor its cells changed nor their rule, and
+# are destroyed elsewhere; the global router's end of the incremental mode then removes the wires of the other nets
 # that it routes again
 set reattached 0
 dict for {name wire} $wires {

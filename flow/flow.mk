@@ -39,9 +39,10 @@ $(eval $(call flow_stamp,pins,flow/floorplan.tcl flow/pins.tcl,))
 $(eval $(call flow_stamp,place,flow/after_global_place.tcl flow/scan_stitch.tcl,))
 $(eval $(call flow_stamp,cts,flow/layout.mk flow/after_clock_tree.tcl $(wildcard flow/clock_tree.tcl flow/macro_clocks.tcl),))
 $(eval $(call flow_stamp,route,flow/layout.mk flow/before_global_route.tcl flow/after_global_route.tcl,))
-$(eval $(call flow_stamp,eco,flow/layout.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/final_names.tcl flow/route_steps.tcl flow/route_guard.tcl,))
+$(eval $(call flow_stamp,eco,flow/layout.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/final_names.tcl flow/route_steps.tcl flow/route_guard.tcl flow/clock_rule.tcl,))
 $(eval $(call flow_stamp,droute,flow/route.mk,))
 $(eval $(call flow_stamp,droute_resume,flow/route_resume.tcl flow/route_steps.tcl,))
+$(eval $(call flow_stamp,droute_last,flow/route_last.tcl flow/route_steps.tcl flow/route_guard.tcl,))
 $(eval $(call flow_stamp,final,flow/layout.mk flow/final_names.tcl,))
 .PHONY: FORCE
 FORCE:
@@ -110,8 +111,8 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 # resumes the router on them (flow/route_resume.tcl): a check step, then steps 1 to 7 of the schedule in
 # flow/route_steps.tcl. The third repairs timing on the second stage's routes with their extraction
 # (flow/eco_extract.tcl, then flow/eco.tcl) and resumes the router on the repaired database for step 8
-# (about 3 h 15 min on 14 threads, run record r20). The last resumes it again, steps 9 to 40, then places
-# the fill cells.
+# (about 3 h 15 min on 14 threads, run record r20). The last resumes it again, steps 9 to 40, starting it
+# once more where a step breaks nets (flow/route_last.tcl), then places the fill cells.
 $(FLOW_RESULTS)/5_2_route_first.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/droute
 	$(ORFS) do-5_2_route
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
@@ -131,8 +132,8 @@ $(FLOW_RESULTS)/5_2_route_third.odb: $(FLOW_RESULTS)/5_2_route_second.odb $(FLOW
 	  ECO_FROM=5_2_route_second.odb ECO_TO=5_2_route_third.odb ECO_SPEF=$(FLOW_RESULTS)/5_2_route_second.spef \
 	  ECO_FIRST_STEP=7 ECO_LAST_STEP=8 ECO_DRC=5_2_route_third_drc.rpt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route_third.odb $(FLOW_STAMPS)/droute_resume
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_last \
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route_third.odb $(FLOW_STAMPS)/droute_last
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_last.tcl RUN_LOG_NAME_STEM=5_2_route_last \
 	  ROUTE_RESUME_FROM=5_2_route_third.odb ROUTE_RESUME_TO=5_2_route.odb \
 	  ROUTE_RESUME_FIRST_STEP=8 ROUTE_RESUME_LAST_STEP=40 ROUTE_RESUME_DRC=5_route_drc.rpt
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
