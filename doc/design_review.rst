@@ -341,7 +341,8 @@ target met; the others say what stands.
        router's iterations 0 and 1 (5,562 violations, r18), the router resumed for seven steps (130, r19), a
        third that repairs timing and then routes step 8, and the last. The third's routing stopped after step 8 when the router cut four
        upper-tree nets from their pins (DRT-0206, r20); the stage now keeps its routes then and leaves those
-       nets to the next stage (tried on gcd only). Open: no clean routed database of the second pass yet.
+       nets to the next stage, the last stage restarts the router, and the upper tree's rule is held to
+       double width on M6 and above before those nets are routed again (each tried on gcd only). Open: no clean routed database of the second pass yet.
      - r17 to r20
    * - C8
      - ``make signoff`` took about 7.5 h from an empty build folder (r12, r13).

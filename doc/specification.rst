@@ -205,7 +205,10 @@ the stock builder adds the levels below it.
   that a macro pin passes the same stages as a register.
 
 The upper tree's buffers are firm, so that legalizing moves other cells and not them. Its nets have double width
-and double spacing, and every clock net is routed on M4 to M7.
+and double spacing on M6 and above, where they run; on the layers below, where they drop to their buffers' pins,
+they have those layers' own width and spacing (the tree stage creates the rule on every layer, and the third
+routing stage narrows it below M6 before it routes those nets again, run record r20). Every clock net is
+routed on M4 to M7.
 
 Clock budget
 ~~~~~~~~~~~~

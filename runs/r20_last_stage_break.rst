@@ -5,8 +5,9 @@ Run record r19 left the second pass after the second routing stage (130 violatio
 routed-database repair working, and started the last stage, which repairs timing on those routes and resumes
 the router on the repaired database. r20 ran that stage (flow of b547b31) on the same build folder from its
 start. It did not end: after step 8 the router's connectivity check stopped the session. This record gives what
-it measured, the change to the flow that keeps a stage's routes when this happens, and that change's trial on
-the kit's gcd.
+it measured and three changes to the flow, each tried on the kit's gcd only: a stage keeps its routes when this
+happens, the upper tree's routing rule is held to double width on M6 and above, and the last stage starts the
+router again where a step breaks nets.
 
 The last stage on the second stage's routes
 -------------------------------------------
@@ -58,7 +59,7 @@ Since the stage's scripts, inputs and threads are those of the run, a repeat wou
 The stage kept when a step breaks nets
 --------------------------------------
 
-Two changes, in this record's commit:
+Two changes, in this record's commits:
 
 - flow/route_guard.tcl runs the resumed router and catches DRT-0206. It then ends the stepping, which writes
   the routes into the database as they stand, and removes every wire of each net under a non-default rule, so
@@ -66,8 +67,8 @@ Two changes, in this record's commit:
   are not touched: a broken one stops the next stage's check step in the same way, and the stage fails.
 - The layout's routing after the second stage is two stages: ``make route-third`` (extraction and repair as
   before, then the router's check step and step 8, into ``5_2_route_third.odb``, through the guard) and ``make
-  route`` (the router resumed on that database, steps 9 to 40, then the fill cells). By r20's times the third
-  stage takes about 3 h 15 min on 14 threads, and so fits a session; the last is not measured.
+  route`` (the router resumed on that database, steps 9 to 40, then the fill cells; below). By r20's times the
+  third stage takes about 3 h 15 min on 14 threads, and so fits a session; the last is not measured.
 
 The guard was tried on the kit's gcd (routed with the flow's scripts in an own work folder, one thread), since
 the real error cannot be produced at will:
@@ -88,14 +89,68 @@ stepping can be ended after a caught error, that the routes are then written, an
 the removed nets; it does not show that the router's state after a real DRT-0206 is the same, nor that the
 upper-tree nets route clean when routed whole into the full layout.
 
+The upper tree's rule below M6
+------------------------------
+
+The four broken nets are also the only nets with rectangle-only violations after the second stage: all 21
+(M4 15, M3 6) are on clock_north_east_out (12), clock_hub_north_out, clock_north_east_1_out and clock_root_out
+(3 each). M2 to M7 of the kit allow only rectangles, and a wire of double width that bends or meets a via on
+those layers leaves other shapes. The clock budget counts double width on M6 and M7 alone (the specification's
+clock tree section), and below M6 the upper tree's nets only drop to their buffers' pins. flow/clock_rule.tcl
+therefore holds the rule (clock_upper) to double width and spacing on M6 and above and to each layer's own
+width and spacing below; the third stage's repair (flow/eco.tcl) applies it before the repair and, where it
+changed the rule, removes the wires of the rule's nets, which its check step routes again whole. The tree
+stage still creates the rule on every layer (flow/clock_tree.tcl), since changing it there would redo the
+layout from the tree.
+
+On the kit's gcd (four threads), six nets with three or more pins were put under a rule of double width and
+spacing, their wires removed, and the resumed router run on them in a new session:
+
+.. code-block:: text
+
+                                          check step   step 1   step 2   step 3   step 4
+   double width and spacing, every layer      36          24       13       13     0 (150 s)
+   double width from M6, own width below      25           2        2        0 (77 s)
+
+and eco.tcl on a gcd database with three nets under a rule named clock_upper: 5 layer rules narrowed (M1 to
+M5), 150 nets to route (the repair's and the three), check step 69 violations, step 1 0; a second round on
+its result narrowed nothing and routed again none of them.
+
+The last stage restarts the router where a step breaks nets
+-----------------------------------------------------------
+
+``make route`` now runs flow/route_last.tcl (a stamp of its own, so that the second stage is not redone). It
+runs the resumed router through the guard; where a step breaks nets, it starts the router again in the same
+session, whose check step routes the removed nets whole, and goes on with the schedule after the step that
+broke them (the guard counts the router's step calls for this). Each start costs the router's pin access and
+check step again (about 10 and 58 min on this design), so a third break ends the stage with an error and no
+database. On gcd, with the stand-in raising DRT-0206 after the first step of the schedule, on the database
+that the guard trial wrote:
+
+.. code-block:: text
+
+   routing step stopped by the connectivity check: DRT-0206 (call 2 of the stage; the schedule goes on from step 1)
+   wires removed from 4 nets under a non-default rule: _018_, _024_, clk, clknet_0_clk
+   router started again: check step 17 violations; steps 2 to 7: 11, 11, 10, 10, 10, 10; steps 8 to 40: 10
+   last routing stage ends with 10 violations after 1 breaks; database written
+
+where the same database without the stand-in ended at 0 after step 3. The 10 left are rectangle-only
+violations of _024_ on M3 and M4 and one spacing violation of clk to VDD on M4 at the die's edge, all on nets
+under a rule of double width on every layer: the restart works, and the violations that it leaves are of the
+kind that the narrowed rule is meant to avoid. That trial ran before the rule was narrowed.
+
 Open
 ----
 
-- No clean routed database of the second pass: ``make route-third`` (about 3 h 15 min), then ``make route``,
-  then the sign-off (about 2 hours with final and GDS).
-- The cause of the broken nets is not known and has not been cut down to a small case.
-- ``make route`` resumes the router without the guard (its script is the second stage's, flow/route_resume.tcl);
-  a break in its steps would again lose the stage.
+- No clean routed database of the second pass: ``make route-third`` (about 3 h 15 min, plus the upper tree's
+  nets routed again), then ``make route``, then the sign-off (about 2 hours with final and GDS).
+- The cause of the broken nets is not known and has not been cut down to a small case; that the narrowed rule
+  avoids them on this design is not shown.
+- The guard and the restart have not met the real error on this design.
 - The repair's violations clear more slowly than the second stage's (2,658 after step 8 against 1,296 after
   step 1); legalizing the repair's cells away from routed wires, or routing the changed nets before the check
   step, could lower the cost, and neither is tried.
+- The tree stage still creates the rule at double width on every layer; a later pass from the tree should take
+  flow/clock_rule.tcl there.
+- flow/route.mk's comment still says that the router runs in two stages; changing that file would redo the
+  first routing stage through its stamp.

@@ -46,8 +46,11 @@ on its estimate of the changed nets (run record r19). In r20 the repair's routin
 violations, 58 min) and step 8 (2,658, 111 min), after which the router's connectivity check found four nets of
 the upper clock tree, all under its double width and spacing rule, cut from their pins, and stopped the session
 (DRT-0206) with nothing written, 3 h 13 min into the stage; a stage now keeps its routes when that happens and
-removes the wires of the rule's nets for the next stage to route again (flow/route_guard.tcl, tried on gcd only;
-run record r20). No database of the second pass is clean, and the sign-off has not judged one.
+removes the wires of the rule's nets for the next stage to route again (flow/route_guard.tcl), the last stage
+starts the router again where that happens (flow/route_last.tcl), and since all 21 rectangle-only violations
+left by the second stage were on those nets' double-width wires below M6, the third stage holds their rule to
+double width on M6 and above, as the clock budget counts it (flow/clock_rule.tcl); each tried on gcd only (run
+record r20). No database of the second pass is clean, and the sign-off has not judged one.
 
 ## Targets and results of the last sign-off run
 
@@ -156,7 +159,11 @@ Second pass (r15 to r18, commits 164bfa1 and later):
   step routes again whole. On gcd, with two nets put under a double width and spacing rule and the error raised
   by a stand-in after the check step, the four nets under a rule (the two and the tree's root nets) lost their
   wires and the next resumed run routed them to 0 violations in three steps (run record r20); it has not yet met
-  the real error on this design. Without the incremental router the resizer's first pin swap or
+  the real error on this design. The last stage (flow/route_last.tcl) starts the router again in its session
+  where a step breaks nets; on gcd the restart ran and left 10 violations on nets of double width on every
+  layer, the kind that the third stage's narrowed rule (flow/clock_rule.tcl) is meant to avoid: on gcd, six
+  nets of double width on every layer left 24 violations after step 1 and 0 after step 4, and with double width
+  from M6 alone 2 and 0 after step 3 (run record r20). Without the incremental router the resizer's first pin swap or
   size-up still crashes OpenROAD (grt::GlobalRouter::addDirtyNet, r16), which the stage avoids by starting it
   first.
 - Hold at global route is met on T6 (+24.6 and +10.0 ps; r17 +23.6 and +10.0) and took 32 minutes (r17: 40 on 8
@@ -271,8 +278,8 @@ check and `signoff run --early` on the placed database. It takes about 45 minute
 | `make layout` | the clock tree, global and detailed routing, fill, final database and GDS after placement |
 | `make route-first` | the detailed router's iterations 0 and 1 on the global routes, kept as 5_2_route_first.odb (on r17's global routes 3 h 34 min on 14 threads) |
 | `make route-second` | the detailed router resumed on those routes, a check step and steps 1 to 7, kept as 5_2_route_second.odb (on r17's routes about 4 hours on 14 threads, 130 violations left) |
-| `make route-third` | timing repaired on the second stage's routes with their extraction (flow/eco_extract.tcl, flow/eco.tcl), then the router resumed on the repaired database for its check step and step 8, kept as 5_2_route_third.odb; a step that breaks nets ends the stage with the wires of the nets under a non-default rule removed (flow/route_guard.tcl). On r17's routes about 3 h 15 min on 14 threads to the end of step 8 (r20, which stopped there with DRT-0206 before the guard) |
-| `make route` | the router resumed on the third stage's routes, steps 9 to 40, then the fill cells (not yet run) |
+| `make route-third` | timing repaired on the second stage's routes with their extraction (flow/eco_extract.tcl, flow/eco.tcl), then the router resumed on the repaired database for its check step and step 8, kept as 5_2_route_third.odb; the upper clock tree's rule is first held to double width on M6 and above and its nets routed again (flow/clock_rule.tcl); a step that breaks nets ends the stage with the wires of the nets under a non-default rule removed (flow/route_guard.tcl). On r17's routes about 3 h 15 min on 14 threads to the end of step 8 (r20, which stopped there with DRT-0206 before the guard) |
+| `make route` | the router resumed on the third stage's routes, steps 9 to 40, started again in the same session where a step breaks nets (flow/route_last.tcl, at most twice), then the fill cells (not yet run) |
 | `make layout-picture` | the routed layout with its wires, into build/flow/layout.png |
 | `make eco` | a further round of setup and hold repair on the routed database with extracted parasitics, the changed nets routed again by the resumed router (extraction in sessions of its own before and after; clean on the kit's gcd, run record r19) |
 | `make signoff` | the layout from a clean checkout, `signoff run signoff/llc_slice.toml` in both modes, and the project's own checks: scan flush, four-state reset simulation, clock budget, cell shares |
