@@ -302,6 +302,17 @@ extracted parasitics; for r12 and r14 from the sign-off's own extraction and tim
      - 7,610 after the check step, 2,658 after step 8; then DRT-0206, nothing written
      - as r19
      - as r17
+   * - r20b
+     - the third routing stage (flow of 0942f54: the upper tree's rule narrowed below M6, its 11 nets routed
+       again) on the same database, stopped by hand after its check step (run record r20)
+     - flow of 0942f54, 14 threads
+     - as r19
+     - as r19
+     - as r19
+     - as r17
+     - 7,581 after the check step (rectangle-only 5, all on M6; r20: 9 on M3 and M4)
+     - as r19
+     - as r17
 
 Records: r01_first_placement.rst, r02_south_band.rst, r03_four_partitions.rst, r04_write_line_register.rst,
 r05_commit_four_partitions.rst, r06_buffered_placement.rst, r07_first_layout.rst,

@@ -116,6 +116,27 @@ and eco.tcl on a gcd database with three nets under a rule named clock_upper: 5 
 M5), 150 nets to route (the repair's and the three), check step 69 violations, step 1 0; a second round on
 its result narrowed nothing and routed again none of them.
 
+The third stage was then started on this design (``make route-third FLOW_THREADS=14`` of commit 0942f54, from
+02:12) and stopped by hand after its check step, which is as far as the session allowed: the extraction and
+the repair repeated the figures above exactly; the rule lost its double width on 5 layers (M1 to M5) and its 11
+nets were routed again with the repair's, 5,101 nets in all. The check step took 60 min 11 s (11.4 CPU h,
+peak 37.8 GB) and found 7,581 violations (r20: 7,610):
+
+.. code-block:: text
+
+   Viol/Layer      M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl        0      0      0      0    265      0     84      0      9      0      2      0
+   EOL              0     61      0     47      0     54      0      3      0      2      0      0
+   Metal Spacing  794   1359      0    673      0    569      0    176      0     82      0      1
+   NS Metal         0      0      0      0      0      0      0      0      0      1      0      0
+   Recheck          0    132      0     96      0     39      0     21      0     15      0      2
+   Rect Only        0      0      0      0      0      0      0      0      0      5      0      0
+   Short            0    316      7    354     21    912      0    112      0     28      1      1
+   eolKeepOut       0    438      0    199      0    666      0     25      0      9      0      0
+
+The rectangle-only violations on M3 and M4 (3 and 6 after r20's check step) are gone, and 5 stand on M6, where
+the rule keeps double width; the rest is the repair's, as in r20. Steps 8 on were not run.
+
 The last stage restarts the router where a step breaks nets
 -----------------------------------------------------------
 
@@ -142,8 +163,9 @@ kind that the narrowed rule is meant to avoid. That trial ran before the rule wa
 Open
 ----
 
-- No clean routed database of the second pass: ``make route-third`` (about 3 h 15 min, plus the upper tree's
-  nets routed again), then ``make route``, then the sign-off (about 2 hours with final and GDS).
+- No clean routed database of the second pass: ``make route-third`` (about 3 h 15 min; its check step 60 min
+  with the narrowed rule), then ``make route``, then the sign-off (about 2 hours with final and GDS).
+- Rectangle-only violations on M6, where the rule keeps double width (5 after the third stage's check step).
 - The cause of the broken nets is not known and has not been cut down to a small case; that the narrowed rule
   avoids them on this design is not shown.
 - The guard and the restart have not met the real error on this design.

@@ -49,8 +49,10 @@ the upper clock tree, all under its double width and spacing rule, cut from thei
 removes the wires of the rule's nets for the next stage to route again (flow/route_guard.tcl), the last stage
 starts the router again where that happens (flow/route_last.tcl), and since all 21 rectangle-only violations
 left by the second stage were on those nets' double-width wires below M6, the third stage holds their rule to
-double width on M6 and above, as the clock budget counts it (flow/clock_rule.tcl); each tried on gcd only (run
-record r20). No database of the second pass is clean, and the sign-off has not judged one.
+double width on M6 and above, as the clock budget counts it (flow/clock_rule.tcl); each tried on gcd, and the
+third stage with the narrowed rule run on this design to the end of its check step (7,581 violations in 60
+min, the rectangle-only ones moved from M3 and M4 to 5 on M6), where the session's time ended it (run record
+r20). No database of the second pass is clean, and the sign-off has not judged one.
 
 ## Targets and results of the last sign-off run
 
