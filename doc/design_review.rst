@@ -50,7 +50,7 @@ runs are named by their test argument. The models are those of the chapter "Prot
        quota and counter arrays, which drives an unknown value onto ``miss_valid``.
      - serious
      - An ID at or above ``PARTITIONS`` is reduced by ``PARTITIONS`` at the inbound port.
-     - ``test=partitions`` with IDs 0 to 7, and bench builds at 6 and 4 partitions outside sign-off
+     - ``test=partitions`` with IDs 0 to 7, and bench builds at 6 and 8 partitions outside sign-off
    * - R6
      - With the ``scan_mode`` bypass inside the synchronizer, scan flops of the reset tree drive resets in shift.
      - minor
@@ -109,8 +109,7 @@ runs are named by their test argument. The models are those of the chapter "Prot
      - A stuck tag bit makes the macro return the same error after the corrected row is written, so the operation
        is cancelled again and again and its class is blocked.
      - serious
-     - The slice holds the corrected row and the reissued operation uses it in place of the macro output. An
-       operation is cancelled at most once for a tag error.
+     - The slice holds the corrected row and the reissued operation uses it in place of the macro output.
      - ``test=errors`` (stuck bit), the pipeline model
    * - R15
      - A fill or writeback beat that arrives poisoned is stored with valid check bits, so the poison is gone.

@@ -72,8 +72,9 @@ Bits    Field          Meaning
 [7]     beat           0 for the first flit of a line, 1 for the second; 0 for one-flit messages
 [8]     poison         The beat holds data from an uncorrectable error
 [11:9]  reserved       Written 0, ignored
-[23:12] transaction ID Chosen by the requester and returned in its responses; on the miss channel and
-                       in fills, bits [15:12] give the MSHR and bits [23:16] are 0
+[23:12] transaction ID Chosen by the requester and returned in its responses. In ``MISS_READ`` and fills,
+                       bits [15:12] give the MSHR and bits [23:16] are 0. ``MISS_WRITE_PARTIAL`` carries
+                       transaction ID 0.
 [63:24] address        Byte address [39:0]
 ======= ============== ==============================================================================
 
@@ -132,9 +133,10 @@ Code       Name                  Flits Contents
 0xf        ``RSP_ERROR``         1     Data zero
 ========== ===================== ===== ======================================================================
 
-Every class-0 operation is answered by exactly one response, which returns the request's partition, transaction
-ID and address. The two beats of ``RSP_DATA`` are always sent in consecutive cycles. The poison bit of a beat is
-set when any word of that beat was uncorrectable, or when the line came from memory poisoned.
+Every class-0 operation is answered by exactly one response, which returns the request's partition, transaction ID and
+address. Configuration and error responses return the request's address as sent, bits [5:0] included. The two beats of
+``RSP_DATA`` are always sent in consecutive cycles. The poison bit of a beat is set when any word of that beat was
+uncorrectable, or when the line came from memory poisoned.
 
 The slice holds a counter of ``RSP_CREDITS`` credits, reset to that value, and sends a flit only with a credit in
 hand. The receiver returns one credit on ``rsp_credit`` for each flit that it frees, without waiting for any
@@ -157,9 +159,9 @@ data. The two beats of a line are sent in consecutive cycles. ``miss_data`` and 
 ``MISS_READ``.
 
 The memory side serves miss-channel flits in the order they are sent, answers every ``MISS_READ`` with exactly one
-``FILL`` of the same MSHR and address on class 1, and does not answer writes. It returns one credit on
-``miss_credit`` for each flit that it frees, at most one in a cycle, without waiting for any inbound flit. The slice's
-counter resets to ``MISS_CREDITS``.
+``FILL`` of the same MSHR and address on class 1, and does not answer writes. Fills may return in any order. It
+returns one credit on ``miss_credit`` for each flit that it frees, at most one in a cycle, without waiting for any
+inbound flit. The slice's counter resets to ``MISS_CREDITS``.
 
 Configuration registers
 -----------------------
@@ -206,16 +208,26 @@ The monitors sample the 16 sets whose set bits [2:0] equal ``SAMPLE_OFFSET``. Fo
 they keep a 16-entry shadow directory of 11-bit partial tags (address bits [29:19]) in true LRU order, position 0
 being the most recent. A read or writeback of partition p to a sampled set looks up p's shadow directory. A hit at
 position k adds one to ``COUNTER`` p, k, which saturates at 65535, and moves the entry to position 0. A miss inserts
-the tag at position 0 and drops the entry at position 15. A shadow macro is busy from a sampled access's read until
-its write, two cycles later, and a sampled access that finds its shadow macro busy is neither counted nor inserted.
+the tag at position 0 and drops the entry at position 15. A change of ``SAMPLE_OFFSET`` keeps the shadow rows, so
+entries of the old sampled sets can count as hits for the new ones.
+
+A sampled access reads its shadow macro in the cycle that it is issued, if the macro is free, and the macro is then
+busy for the next two cycles. A sampled access that finds its macro busy is neither counted nor inserted and leaves
+the macro free. An access is issued in the cycle after its capture unless it is held. A read or writeback is issued
+at the earliest three cycles after a configuration write ahead of it.
 
 At the end of each epoch in monitored mode the allocator gives every partition one way and then hands out the
 remaining ways one at a time, one a cycle, to the partition whose counter at its next position (the number of ways
-it holds so far) is largest, ties going to the lower partition ID. The allocation runs in the last cycles of the epoch, so an epoch lasts
-exactly ``EPOCH_LENGTH`` cycles. Sampled accesses are not counted while it runs, nor in the three cycles before it,
-and an increment in flight when the counters halve is dropped.
-The quotas then change together, every counter is halved, and ``EPOCH_COUNT`` rises by one. In fixed mode the epoch
-counter still runs and the counters still halve at every epoch, but quotas are left alone.
+it holds so far) is largest, ties going to the lower partition ID. The allocation runs in the last cycles of the
+epoch, so an epoch lasts exactly ``EPOCH_LENGTH`` cycles. It starts four cycles before its first step if the slice
+is in monitored mode in that cycle, and the monitors take no sampled access from the next cycle to the end of the
+epoch. The quotas change together at the end only if the slice is still in monitored mode, so a mode write between
+the start of the allocation and the end leaves the quotas as they are for that epoch.
+
+At the end of every epoch, in either mode, every counter is halved and ``EPOCH_COUNT`` rises by one. In an epoch
+without an allocation, as in fixed mode, sampled accesses are counted to the end, and only an increment in flight
+when the counters halve is dropped. The first epoch after a reset starts when the clearing ends, and a written
+``EPOCH_LENGTH`` applies from the next epoch.
 
 Errors
 ------
@@ -226,18 +238,24 @@ Every data word is stored with 7 SEC-DED check bits, and every tag entry with 6.
 - An uncorrectable data word sets the poison bit of its beat in the response or victim, and ``STATUS`` bit 1.
 - A partial writeback that merges into an uncorrectable word, keeping some of its old bytes, writes the merged word
   with two check bits inverted, so that it still reads as uncorrectable. A word whose four bytes are all written
-  is stored with valid check bits.
+  is stored with valid check bits, unless its beat arrives poisoned. A partial writeback sets ``STATUS`` bit 1 when
+  any word of its line was uncorrectable before the merge, even one that it overwrites whole.
 - Every word of a beat that arrives poisoned, in a fill or in a writeback, is written with two check bits inverted,
-  so the poison is kept while the line is stored.
+  whether or not its bytes are enabled, so the poison is kept while the line is stored.
+- The poisoned words that a fill stores do not set ``STATUS`` bit 1. A later read of them does.
 - A correctable tag error cancels the operation that found it, writes the corrected row, and issues the operation
-  again. The reissued operation uses the corrected row held by the slice in place of the macro's output, so a
-  stuck bit cannot make an operation repeat more than once.
+  again. The slice holds the corrected row of one set, and a reissued operation on that set uses it in place of the
+  macro's output. An operation is therefore cancelled again only when a fill corrects another set between its
+  cancel and its reissue.
 - An uncorrectable tag entry sets ``STATUS`` bit 0 and records its set. It never hits, it is never taken as a victim
   while another way can be, and it is written back exactly as read when its row is rewritten. A read that misses in
   a set holding such an entry is answered with the poison bit set on both beats, and its line is stored poisoned,
   because the lost entry may have held that line. A partial writeback that misses there is forwarded with poison set.
   When every way of a set holds an uncorrectable entry, the victim's address is unknown, so the victim is
   replaced without a writeback and its data is lost.
+
+A write that clears a ``STATUS`` bit may leave it set for an error found by an operation issued up to three cycles
+before the write.
 
 Reset
 -----
@@ -249,8 +267,9 @@ cycles of ``clk``, with the clock running. Its assertion takes effect at once: `
 a partial response or miss-channel line that was being sent is cut off, and the far ends discard it.
 
 After ``rst_n`` rises the slice clears every tag, rank and shadow row, which takes 128 cycles, and then returns its
-credits. The first flit may be sent in the cycle after the first ``in_credit`` pulse. Configuration registers and
-monitor counters return to their reset values.
+credits. The first ``in_credit`` pulse is driven from the 132nd rising edge of ``clk`` after the first edge that
+samples ``rst_n`` high. The first flit may be sent in the cycle after that pulse. Configuration registers and monitor
+counters return to their reset values.
 
 Timing of a hit
 ---------------
@@ -296,4 +315,6 @@ Quota change in flight                 A quota takes effect for operations that 
                                        new quota is free.
 Configuration write                    Takes effect for every class-0 operation behind it. Fills already in the
                                        pipeline may see either value.
+Sampled access, then ``COUNTER`` read  A ``COUNTER`` read directly behind a sampled access (issued in the next
+                                       cycle) may return the count before that access's increment.
 ====================================== ======================================================================

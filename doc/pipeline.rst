@@ -195,7 +195,8 @@ A read matches an MSHR that holds four targets  The class-0 head waits until the
 
 On a cancel the operations at L1 and L0 are dropped and both issue positions return to their queue heads. The
 corrected row is kept in a register with its set. An operation at L1 on that set uses it in place of the macro
-output, and every later tag write of that set updates it, so a stuck bit causes one cancel and no more.
+output, and every later tag write of that set updates it. A correction of another set replaces it, which can cancel
+an operation again, as given in "Interface of the Nitra-LLC slice", section "Errors".
 
 MSHR lifecycle
 --------------

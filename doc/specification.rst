@@ -160,7 +160,7 @@ SEC-DED code and every tag entry a (32,26) code. The reasons behind the rules fo
   correctable until a second one fails in the same word.
 - A correctable tag error cancels the operation, because the hit and the victim were decided on the wrong bits.
   The corrected row is written, and the reissued operation uses the corrected row held by the slice, so a stuck
-  bit costs one reissue and cannot block its class.
+  bit cannot block its class.
 - Poison is kept in storage by writing a word with two check bits inverted, a pattern that every later read
   decodes as uncorrectable. This covers a merge into a bad word and a beat that arrives poisoned.
 - An uncorrectable tag entry is never used as a hit or as a victim while another way can be, because its address

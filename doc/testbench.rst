@@ -41,8 +41,8 @@ Scoreboard
 
 Every class-0 operation is recorded when its last flit is sent, which is its arrival order. The response that
 carries its transaction ID must come exactly once and must return its opcode, partition (reduced by ``PARTITIONS``),
-transaction ID and address. Line responses must carry a line address with bits [5:0] zero. Configuration and error
-responses may return bits [5:0] as sent or as zero. Responses of one line must come in arrival order.
+transaction ID and address. Line responses must carry a line address with bits [5:0] zero. Responses of one line
+must come in arrival order.
 
 The reference model ``llc_model`` (package ``llc_model_pkg``) is used in two ways.
 
@@ -162,7 +162,7 @@ Other partition counts
 ----------------------
 
 The sign-off bench builds the design with its default parameters. ``make bench-partitions`` builds
-``tests/partitions_tb.sv``, which wraps the same bench with ``PARTITIONS`` set to 6 and to 4 and passes it to the
+``tests/partitions_tb.sv``, which wraps the same bench with ``PARTITIONS`` set to 6 and to 8 and passes it to the
 design through the macro ``LLC_TB_DUT_PARAMETERS``, and runs ``partitions``, ``replacement``, ``mshr`` and a random
 seed. ``make bench-cases`` applies each deliberate RTL bug in ``tests/cases/bench_*.patch`` to a copy of the RTL
 and requires the run named in the file name to fail. ``make bench`` builds the bench with Verilator directly and runs every sign-off run with a log of its own in
@@ -176,12 +176,8 @@ Where the interface specification leaves a choice, the model takes these reading
 - A flit captured on the edge that launches the first ``in_credit`` pulse after reset was sent before the first
   credit, so it must be ignored.
 - A writeback that hits promotes its way one rank, like a read.
-- A word of a partial writeback whose four bytes are all enabled is written whole and takes the poison of its beat.
-  A word merged from the old value keeps its poison.
-- ``QUOTA`` reads back the quota in force (1 to 16). ``EPOCH_LENGTH`` may read back a value under 64 as written or as
-  64, and a write may take effect at once or at the end of the current epoch.
+- ``QUOTA`` reads back the quota in force (1 to 16).
 - A fill carries the partition of its ``MISS_READ``.
-- Configuration and error responses may return address bits [5:0] as sent or as zero.
 
 What is not checked
 -------------------
@@ -190,11 +186,19 @@ What is not checked
   Only data consistency is checked there.
 - Monitor counters and quotas in monitored mode under random traffic, and the exact cycle at which an epoch ends.
   ``EPOCH_COUNT`` is only read for changes.
-- The mapping of partitions to the two shadow macros, which the specification does not give. Busy-macro tests use
+- The mapping of partitions to the shadow macros (specification, section "Shadow tags"). Busy-macro tests use
   one partition at a time, and partitions that share a sampled set are kept 3 cycles apart, so only the
   independence of their shadow directories is checked.
-- Whether a merge into an uncorrectable word, or a read of a line stored poisoned from memory, sets ``STATUS`` bit
-  1; the model allows both.
-- Poison on a partial writeback beat. Poison is only sent on full writebacks and fills.
+- ``STATUS`` bit 1 after a fill that stores poisoned words, and after a partial writeback into a line that holds an
+  uncorrectable word. The model accepts either value where the writeback enables a byte of that word, and expects
+  the bit unchanged where it enables none, although the interface sets it there. No run sends such a writeback.
+- Address bits [5:0] of configuration and error responses, where zero is accepted as well as the bits sent.
+- The value that ``EPOCH_LENGTH`` reads back after a write under 64, and the epoch from which a written length
+  applies.
+- Poison on a partial writeback beat. Poison is only sent on full writebacks and fills. The model would leave
+  the words of such a beat without an enabled byte unpoisoned, although the interface poisons them.
+- Fills out of ``MISS_READ`` order. The memory side of the bench returns fills in the order of their requests.
+- The exact cycle of the first ``in_credit`` pulse after reset. The ``reset`` run only requires it at least 128
+  cycles after ``rst_n`` rises.
 - The data of an uncorrectable word, which is only required to be flagged.
 - Scan chains (``scan_en`` and ``scan_mode`` are held at 0).

@@ -31,7 +31,7 @@ bench: $(TB_DIR)/obj/llc_tb
 	done | tee $(TB_DIR)/bench.txt
 	@! grep -qv 'BENCH PASS' $(TB_DIR)/bench.txt
 
-# the same bench with the design built at fewer partitions
+# the same bench with the design built at other partition counts
 $(TB_DIR)/partitions_%/partitions_tb: $(TB_RTL) $(TB_FILES) $(TB_MODELS) tests/partitions_tb.sv
 	mkdir -p $(TB_DIR)/partitions_$*
 	verilator $(TB_FLAGS) --top-module partitions_tb -GPARTITIONS=$* \

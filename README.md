@@ -258,9 +258,14 @@ First pass (r12 to r14):
   a set that already holds two lines, with receivers that never hold a credit and without a liveness property;
   longer runs outside `make model` (five operations, receivers holding credits, faults in any cycle, liveness)
   found no error. The message model returns outbound credits at once. doc/models.rst lists what each leaves out.
-  One set means that different-set behaviour is not model-checked: by reading of the RTL, with stuck bits in two
-  sets a fill can replace the corrected row between an operation's cancel and its reissue, so that the operation
-  is cancelled twice (bounded by the fills outstanding, so no livelock), against the pipeline chapter's one cancel.
+  One set means that different-set behaviour is not model-checked, among it the repeated cancel of the interface
+  chapter's Errors section: an operation is cancelled again only when a fill corrects another set between its
+  cancel and its reissue, which by reading of the RTL is bounded by the fills outstanding, so no livelock.
+- The testbench's model leaves two cases of the interface's Errors section unchecked (the testbench chapter's
+  "What is not checked"): after a partial writeback into a line whose uncorrectable word it enables no byte of,
+  the model expects `STATUS` bit 1 unchanged where the slice sets it, and it would leave such a beat's words
+  without an enabled byte unpoisoned. No run sends either writeback. The bench also returns fills only in request
+  order and checks the first credit after reset only against the 128-cycle clearing.
 
 ## Building and testing
 
