@@ -55,8 +55,9 @@ foreach inst [$block getInsts] {
   incr cells
   set cell_area [expr {$cell_area + $area}]
 
-  # repair_timing -hold names each buffer it inserts hold followed by a number
-  if {[regexp {^hold\d+$} [$inst getName]]} {
+  # hold buffers: repair_timing -hold names them hold<n>, and flow/eco.tcl's insert_buffer, ahead of the
+  # endpoints that the repair leaves, eco_hold_<n>
+  if {[regexp {^(hold|eco_hold_)\d+$} [$inst getName]]} {
     incr hold
     set hold_area [expr {$hold_area + $area}]
   }

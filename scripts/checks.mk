@@ -19,7 +19,7 @@ CHECK_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # the table, the failures and any tool error of a check's log
 CHECK_SUMMARY = awk '/^(FAIL|Error|\[ERROR)/ {print; next} /^(clock budget|cell share)[,:]/ {show = 1} show'
 
-.PHONY: check-clock check-cells checks-cases
+.PHONY: check-clock check-cells checks-cases check-clock-cases check-cells-cases
 
 # insertion delay and skew, each mode at each corner, one corner a session
 check-clock:
@@ -44,15 +44,26 @@ check-cells:
 CLOCK_CASES := $(wildcard tests/cases/clock_budget_*)
 CELL_CASES := $(wildcard tests/cases/cell_share_*)
 CASE_LOGS := $(abspath $(CHECK_WORK))/cases
-checks-cases:
-	@mkdir -p $(CASE_LOGS); missed=0; \
-	if [ -z "$(CLOCK_CASES)" ] || [ -z "$(CELL_CASES)" ]; then echo "no bad inputs in tests/cases"; exit 1; fi; \
-	verdict() { \
+
+# the verdict on one bad input: its status, its name and its log
+CASE_VERDICT = verdict() { \
 	  expect=$$(sed -n 's/^expect: //p' $$3 | tail -n 1); \
 	  if [ $$1 -eq 0 ]; then echo "$$2: not caught"; missed=1; \
 	  elif grep '^FAIL: ' $$3 | grep -qF -- "$${expect:-FAIL}"; then echo "$$2: caught"; grep '^FAIL: ' $$3 | sed 's/^/  /'; \
 	  else echo "$$2: failed, but no FAIL line names '$$expect', see $$3"; missed=1; fi; \
-	}; \
+	}
+
+checks-cases:
+	@failed=0; \
+	$(MAKE) --no-print-directory check-clock-cases || failed=1; \
+	$(MAKE) --no-print-directory check-cells-cases || failed=1; \
+	exit $$failed
+
+# the clock budget's cases need the final database's SPEF; the cell shares' run on any database
+check-clock-cases:
+	@mkdir -p $(CASE_LOGS); missed=0; \
+	if [ -z "$(CLOCK_CASES)" ]; then echo "no bad inputs for the clock budget in tests/cases"; exit 1; fi; \
+	$(CASE_VERDICT); \
 	for input in $(CLOCK_CASES); do \
 	  log=$(CASE_LOGS)/$$(basename $$input .tcl).log; \
 	  $(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_budget.tcl RUN_LOG_NAME_STEM=case_$$(basename $$input .tcl) \
@@ -74,6 +85,12 @@ checks-cases:
 	  CHECK_MODE=func CHECK_CORNER=slow >$$log 2>&1 && status=0 || status=$$?; \
 	echo "expect: clock nets have no parasitics" >> $$log; \
 	verdict $$status "clock budget with the trunk's parasitics removed" $$log; \
+	exit $$missed
+
+check-cells-cases:
+	@mkdir -p $(CASE_LOGS); missed=0; \
+	if [ -z "$(CELL_CASES)" ]; then echo "no bad inputs for the cell shares in tests/cases"; exit 1; fi; \
+	$(CASE_VERDICT); \
 	for input in $(CELL_CASES); do \
 	  log=$(CASE_LOGS)/$$(basename $$input .tcl).log; \
 	  $(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/cell_share.tcl RUN_LOG_NAME_STEM=case_$$(basename $$input .tcl) \
