@@ -51,9 +51,11 @@ signoff: layout check-place $(SIM_CELLS)
 signoff-record: layout
 	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/llc_slice
 
-# the function checks and the random starts beside the flow through global placement and its checks
+# the function checks and the random starts beside the flow through global placement and its checks,
+# then the cell shares' bad inputs on the placed database
 ci:
 	$(MAKE) -j 3 function THREADS=6 random-start TB_JOBS=2 check-place FLOW_THREADS=8
+	$(MAKE) check-cells-cases FINAL_ODB=$(PLACED_ODB) CHECK_THREADS=1
 
 clean:
 	rm -rf build/*

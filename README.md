@@ -272,7 +272,8 @@ First pass (r12 to r14):
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signoff/llc_slice.toml --only
 lock,design,bench,coverage,mutants` beside the flow through global placement and its checks: the flow check (no
 unconstrained endpoint, no constraint that matches nothing, legal macros, every supply pin connected), the floorplan
-check and `signoff run --early` on the placed database. It takes about 45 minutes on 15 cores.
+check and `signoff run --early` on the placed database, and then the cell-share check's bad inputs on that
+database. It takes about 45 minutes on 15 cores.
 
 | target | what it does |
 |---|---|---|
@@ -291,7 +292,7 @@ check and `signoff run --early` on the placed database. It takes about 45 minute
 | `make eco` | a further round of setup and hold repair on the routed database with extracted parasitics, the changed nets routed again by the resumed router (extraction in sessions of its own before and after; clean on the kit's gcd, run record r19) |
 | `make signoff` | the layout from a clean checkout, `signoff run signoff/llc_slice.toml` in both modes, and the project's own checks: scan flush, four-state reset simulation, clock budget, cell shares |
 | `make scan-flush`, `make xprop`, `make sim-cases` | the scan shift simulation through all 16 chains and the four-state reset simulation, in Icarus on the final netlist, and their bad inputs |
-| `make check-clock`, `make check-cells`, `make checks-cases` | insertion delay and skew over every flop, latch and macro clock pin at both corners in both modes; hold-buffer and SLVT shares; their bad inputs |
+| `make check-clock`, `make check-cells`, `make checks-cases` | insertion delay and skew over every flop, latch and macro clock pin at both corners in both modes; hold-buffer and SLVT shares; their bad inputs (`make check-clock-cases` needs the final database's SPEF, `make check-cells-cases` runs on any database named by `FINAL_ODB`) |
 | `make power-sources`, `make check-power-sources` | the bump sites for the static drop analysis, written into signoff/power_sources.toml; the check (part of `make check-place`) fails when the committed file is not the floorplan's |
 | `make random-start`, `make random-start-cases` | five bench tests from an all-ones start and four random starts with the design's assertions on (in CI); the old assertion guard must fail them |
 | `make handoff`, `make check-handoff`, `make check-handoff-cases` | the tile integrator's views from the final database into build/handoff (also run by `make signoff`), the check of the Liberty models against the flat netlist, and its bad input |
