@@ -7,3 +7,11 @@
 set_global_routing_layer_adjustment M2 0.65
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# the upper clock tree's rule held to double width and spacing on M6 and above (flow/clock_rule.tcl).
+# The tree stage keeps it double on every layer, because the placement estimate takes a clock wire at the
+# rule's width on the estimate's layer (M5): narrowed there, the tree read about 200 ps later at its
+# latest flop and the tree stage's hold repair added 9,050 buffers, against 6,416 on the same tree
+# before (run record r21).
+source $::env(FLOW_DIR)/clock_rule.tcl
+narrow_clock_rule [ord::get_db_block] clock_upper M6

@@ -1,8 +1,8 @@
 # the upper clock tree's routing rule (clock_upper, created by flow/clock_tree.tcl) held to double width
 # and spacing on M6 and above, and to the layers' own width and spacing below, where the upper tree's nets
-# only drop to their buffers' pins. The tree stage narrows the rule as it creates it, and flow/eco.tcl
-# narrows it again on a database whose tree was built before that. The clock budget counts double
-# width on M6 and M7 alone (the specification's clock tree section). On the layers below, the double width
+# only drop to their buffers' pins. The global-route stage narrows it before routing, and flow/eco.tcl
+# on a database routed before that. The clock budget counts double width on M6 and M7 alone (the
+# specification's clock tree section). On the layers below, the double width
 # left non-rectangular shapes that the router did not clear: after the second routing stage all 21 of its
 # rectangle-only violations (M4 15, M3 6) were on four of the rule's nets, and those nets were the ones
 # that the router then cut from their pins (run record r20). On the kit's gcd, six nets under a rule of

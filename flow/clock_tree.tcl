@@ -124,10 +124,7 @@ foreach side {north south} y [list $north_y $south_y] {
   }
 }
 
-# double width and spacing on M6 and above only (flow/clock_rule.tcl)
 create_ndr -name clock_upper -width *2 -spacing *2
-source $::env(FLOW_DIR)/clock_rule.tcl
-narrow_clock_rule [ord::get_db_block] clock_upper M6
 foreach net $upper {
   assign_ndr -ndr clock_upper -net [$net getName]
 }
