@@ -334,8 +334,8 @@ Bits   Field                                   Behaviour
 [14:8] Set of the last uncorrectable tag entry Written at every uncorrectable tag entry, cleared by reset
 ====== ======================================= ================================================================
 
-A new error in the same cycle as a clear of its bit leaves the bit set. An uncorrectable tag entry is the one error
-after which the slice cannot keep every line. Its address is lost, so a later read that misses in that set is
+A clear may leave a bit set for an error found by an operation issued up to three cycles before it. An
+uncorrectable tag entry is the one error after which the slice cannot keep every line. Its address is lost, so a later read that misses in that set is
 answered poisoned, and when every way of the set is uncorrectable a victim is replaced without a writeback. Bit 0
 stays set, with the set in bits [14:8], until software clears it or the slice is reset. The rules are given in
 "Interface of the Nitra-LLC slice", section "Errors".
