@@ -313,10 +313,32 @@ extracted parasitics; for r12 and r14 from the sign-off's own extraction and tim
      - 7,581 after the check step (rectangle-only 5, all on M6; r20: 9 on M3 and M4)
      - as r19
      - as r17
+   * - r21
+     - the layout rebuilt from the committed files to global routing, the upper tree's rule narrowed at the
+       tree stage (run record r21)
+     - flow of 7ff0540, 14 threads
+     - +0.4 (after the global-route stage; tree stage -50.8)
+     - 0.00
+     - +28.9 ps at SS, +7.8 ps at FF (global routes); 12,100 hold buffers
+     - none after 5 extra iterations
+     - not routed (first routing stage stopped early in its iteration 0)
+     - 117,760
+     - as r17
+   * - r21b
+     - the same with the rule narrowed ahead of the global router; the tree stage as T6 (run record r21)
+     - flow of 933db7a, 14 threads
+     - +0.3 (after the global-route stage; tree stage -42.7)
+     - 0.00
+     - +21.1 ps at SS, -10.7 ps at FF (global routes); 10,000 hold buffers
+     - none after 6 extra iterations
+     - not routed
+     - 115,672
+     - as r17
 
 Records: r01_first_placement.rst, r02_south_band.rst, r03_four_partitions.rst, r04_write_line_register.rst,
 r05_commit_four_partitions.rst, r06_buffered_placement.rst, r07_first_layout.rst,
 r08_response_slot.rst, r09_south_band_fence.rst, r10_first_pass.rst, r11_routing_passes.rst,
 r12_whole_signoff.rst, r13_whole_signoff.rst (r13a to r13d are its trials), r14_signoff.rst,
 r15_tag_row_grid_tree.rst, r16_first_routed_second_pass.rst, r17_low_layer_reserve.rst,
-r18_two_stage_routing.rst, r19_routing_stages_repair.rst, r20_last_stage_break.rst.
+r18_two_stage_routing.rst, r19_routing_stages_repair.rst, r20_last_stage_break.rst,
+r21_rebuild_rule_at_global_route.rst.

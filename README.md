@@ -52,7 +52,12 @@ left by the second stage were on those nets' double-width wires below M6, the th
 double width on M6 and above, as the clock budget counts it (flow/clock_rule.tcl); each tried on gcd, and the
 third stage with the narrowed rule run on this design to the end of its check step (7,581 violations in 60
 min, the rectangle-only ones moved from M3 and M4 to 5 on M6), where the session's time ended it (run record
-r20). No database of the second pass is clean, and the sign-off has not judged one.
+r20). The build folder of r17 to r20 was not on the machine that followed, so r21 rebuilt the layout from the
+committed files to global routing, and the rule is now narrowed ahead of the global router, since narrowed at the
+tree it misled the tree stage's estimate (r21b's tree stage repeats T6's figures exactly). On r21b's global
+routes the narrowed rule costs the tree about 80 ps of insertion and 20 ps of skew against r17 (413.7 to 560.6
+ps, skew 146.8 ps at SS), because the global router puts most of the upper tree on M4 and M5, and hold at FF
+ends at -10.7 ps (run record r21). No database of the second pass is clean, and the sign-off has not judged one.
 
 ## Targets and results of the last sign-off run
 
@@ -72,10 +77,10 @@ r20). No database of the second pass is clean, and the sign-off has not judged o
 | Cell count | about 50,000 planned | 95,508 at `PARTITIONS` = 4 | r08 to r10, 3058ec8 |
 | Insertion delay | at most 350 ps | 751.7 ps at SS, 529.3 ps at FF, both modes, routed with extracted wires; latest leaf the inbound port registers' (r11: 628.9 ps at SS) | r12, ab103b6; r14 the same, `make check-clock` |
 | Skew | at most 80 ps | 205.0 ps at SS, 183.0 ps at FF: flops 546.7 to 751.7 ps, macro clock pins 572.8 to 684.5 ps at SS (r11: 346.8 ps, with four data macros early) | r12, ab103b6; r14 the same, `make check-clock` |
-| Hold buffers | under 10% of cell area | 3.31% (7,905 buffers) on the final database (r11: 1.98%) | r12, ab103b6; r14 the same, `make check-cells` |
+| Hold buffers | under 10% of cell area | 4.19% (10,000 buffers) on r21b's global-route database, counting the resizer's and flow/eco.tcl's hold buffers; no final database of the second pass exists. The first pass's final database read 3.31% (7,905), with no flow/eco.tcl buffers in its flow; it is not on this machine and was not counted again | r21b (flow of 933db7a), `make check-cells` of 99a9d3e; r12, ab103b6 |
 | SLVT share of cells | at most 32% | 6.64% on the final database (r11: 6.47%) | r12, ab103b6; r14 the same, `make check-cells` |
 | Starting utilization | 54% | 54.45% on the placed database, die 463.97 x 314.28 um | r09 |
-| Global-route overflow | none | none, 2.17 m of wire, after 21 extra congestion iterations | r12 | none after 6; M2 demand halved |
+| Global-route overflow | none | none, 2.17 m of wire, after 21 extra congestion iterations | r12 |
 | Scan flush, four-state reset simulation | every chain shifts; no control output unknown after reset | PASS, 16 chains; PASS | r12 and r14 final netlists, `make scan-flush`, `make xprop` |
 | Detailed routing | no violation | 61,754 after the router's one iteration (86.7 min on 15 threads), the flow's limit; most on M2 in the compare, tag and south bands (r11: 53,630) | r12 |
 | Static IR drop (sign-off `ir`, 27 bump sites) | at most 3% per rail | VDD 6.22% (at the rank register file), VSS 5.56% (the flow's own analysis with its default sources: 12.10% on VDD) | r12, ab103b6; r14 (6be26ac, r13's layout) the same |
@@ -109,7 +114,11 @@ Second pass (r15 to r18, commits 164bfa1 and later):
   of ten arrive within 65 ps; the skew is set by a few groups at either end (three MSHR partition registers at 473
   to 480 ps, the response queue's push registers at 355 to 361 ps). The tree stage's placement estimate reads the
   clock wires with the platform's figures (51 ohm per um) and overstates the global routes; an M6 estimate
-  understates them. No tree has been detail-routed with its extraction read by the sign-off.
+  understates them. No tree has been detail-routed with its extraction read by the sign-off. With the upper
+  tree's rule narrowed below M6 (since r20, ahead of the global router since r21b), the same tree reads 413.7 to
+  560.6 ps with 146.8 ps of skew on the global routes: the global router puts most of its 11 nets on M4 and M5
+  (guides 1,113 um on M4, 820 um on M5, 164 um on M6), where the rule now gives single width. Holding those nets
+  on M6 and M7 is not tried (run record r21).
 - T6 has 579 clock gates, all SLVT (558 ICGx5 and 21 ICGx8DC, a cell new to the project), against 181; the SLVT
   share and the gate enables' timing (+1.75 ps on the write-data gate copies at the tree stage) are not yet checked
   on a routed layout.
@@ -286,7 +295,7 @@ database. It takes about 45 minutes on 15 cores.
 | `make layout` | the clock tree, global and detailed routing, fill, final database and GDS after placement |
 | `make route-first` | the detailed router's iterations 0 and 1 on the global routes, kept as 5_2_route_first.odb (on r17's global routes 3 h 34 min on 14 threads) |
 | `make route-second` | the detailed router resumed on those routes, a check step and steps 1 to 7, kept as 5_2_route_second.odb (on r17's routes about 4 hours on 14 threads, 130 violations left) |
-| `make route-third` | timing repaired on the second stage's routes with their extraction (flow/eco_extract.tcl, flow/eco.tcl), then the router resumed on the repaired database for its check step and step 8, kept as 5_2_route_third.odb; the upper clock tree's rule is first held to double width on M6 and above and its nets routed again (flow/clock_rule.tcl); a step that breaks nets ends the stage with the wires of the nets under a non-default rule removed (flow/route_guard.tcl). On r17's routes about 3 h 15 min on 14 threads to the end of step 8 (r20, which stopped there with DRT-0206 before the guard) |
+| `make route-third` | timing repaired on the second stage's routes with their extraction (flow/eco_extract.tcl, flow/eco.tcl), then the router resumed on the repaired database for its check step and step 8, kept as 5_2_route_third.odb; on a database whose global routes had the upper clock tree's rule at double width below M6, the rule is first held to double width on M6 and above and its nets routed again (flow/clock_rule.tcl; the global-route stage narrows it since r21b); a step that breaks nets ends the stage with the wires of the nets under a non-default rule removed (flow/route_guard.tcl). On r17's routes about 3 h 15 min on 14 threads to the end of step 8 (r20, which stopped there with DRT-0206 before the guard) |
 | `make route` | the router resumed on the third stage's routes, steps 9 to 40, started again in the same session where a step breaks nets (flow/route_last.tcl, at most twice), then the fill cells (not yet run) |
 | `make layout-picture` | the routed layout with its wires, into build/flow/layout.png |
 | `make eco` | a further round of setup and hold repair on the routed database with extracted parasitics, the changed nets routed again by the resumed router (extraction in sessions of its own before and after; clean on the kit's gcd, run record r19) |
